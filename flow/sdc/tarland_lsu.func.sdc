@@ -1,0 +1,89 @@
+# tarland_lsu, functional mode
+
+# Core and fabric clocks
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 33 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Hold the test inputs low for mission mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+set_load 5 [all_outputs]
+
+# Count port delays from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# Collector, north
+set collector_in [get_ports -filter "direction == input" col_*]
+set_input_delay {*}$core -max 445 $collector_in
+set_input_delay {*}$core -min 0 $collector_in
+set_output_delay {*}$core -max 445 [get_ports col_ready]
+set_output_delay {*}$core -min 0 [get_ports col_ready]
+
+# Store commits, west
+set commit_in [get_ports -filter "direction == input" cmt_*]
+set_input_delay {*}$core -max 500 $commit_in
+set_input_delay {*}$core -min 0 $commit_in
+set_output_delay {*}$core -max 500 [get_ports cmt_ready]
+set_output_delay {*}$core -min 0 [get_ports cmt_ready]
+
+# Bank requests, south
+set_output_delay {*}$core -max 445 [get_ports bank_*]
+set_output_delay {*}$core -min 0 [get_ports bank_*]
+
+# Replay and acknowledge, west
+set_output_delay {*}$core -max 610 [get_ports rpl_*]
+set_output_delay {*}$core -min 0 [get_ports rpl_*]
+
+# Line requests, east
+set_output_delay {*}$core -max 555 [get_ports lrq_*]
+set_output_delay {*}$core -min 0 [get_ports lrq_*]
+
+# AHB-Lite and its synchronous reset, on the fabric clock
+set fabric_in [get_ports -filter "direction == input" {ahb_* hresetn}]
+set_input_delay {*}$fabric -max 1250 $fabric_in
+set_input_delay {*}$fabric -min 0 $fabric_in
+set fabric_out [get_ports -filter "direction == output" ahb_*]
+set_output_delay {*}$fabric -max 1250 $fabric_out
+set_output_delay {*}$fabric -min 0 $fabric_out
+
+# Scan chains, static in mission mode, with a nominal 100 ps outside
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Core reset
+# rst_n is asynchronous, so it gets a bound instead of a budget: one clk period to the synchronizer
+# and to the first distribution stage, which its assertion reaches through the synchronizer's gate.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
+# An asynchronous input has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+# col_ready and cmt_ready are gated by rst_n without a register, so that they fall with it; with
+# the output budget subtracted, each reaches its neighbour within one clk period of rst_n.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {col_ready cmt_ready}] 1111
+
+# Register copy and error counts between clk and hclk
+# Both directions are four-phase handshakes whose request and acknowledge pass two-flop
+# synchronizers and whose data is held; the core-reset flag passes one more synchronizer.
+# Bound every crossing to one clk period, so the held data settles before the synchronized
+# request can capture it, two receiving edges later at the soonest.
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 1111
+# The receiving side samples only what has been held for a cycle or more, so no hold check applies.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The same bound and reason apply from clk to hclk.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 1111
+# No hold check, as above.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

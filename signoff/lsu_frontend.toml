@@ -1,0 +1,77 @@
+include = "signoff/lsu_frontend.limits.toml"
+name = "lsu_frontend-$variant"
+design = "designs/lsu_frontend.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/lsu_frontend/synth.v"
+odb = "build/lsu_frontend/$variant/final.odb"
+gds = "build/lsu_frontend/$variant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lsu_frontend.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/lsu_frontend.shift.sdc"]
+
+# Scan is stitched after placement: the RTL has the scan ports, with the outputs tied low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the flops by scan flops and stitches the chains after placement"
+
+# Collector, through the top's north pins
+[[timing.port]]
+name = ["col_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.480]
+
+# Ready, through the top's reset gate
+[[timing.port]]
+name = ["col_ready"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.515]
+
+# Broadcast, to the far slice's input FIFO
+[[timing.port]]
+name = ["bcw_*", "bce_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.928]
+
+# Registered again in the top
+[[timing.port]]
+name = ["full", "lrq_*", "cpl_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.828]
+
+# From top registers
+[[timing.port]]
+name = ["cfg_*", "cmt_*", "ack_valid", "credit", "rst_n", "test_mode"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.400]
+
+# Scan at the mission clock
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+# Scan from the tester
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 3.100]
+output_ns = [0.0, 3.100]
+
+# Drive and load of every pin
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
