@@ -60,6 +60,7 @@ The feedthrough outputs of ``u_slice0`` and ``u_slice3`` drive nothing.
 
 Each port name is the prefix followed by the field, for example ``bcw_lane_row`` or ``bc_in_snapshot``.
 The bus has 564 wires.
+Fields other than ``valid`` are meaningful only while ``valid`` is high, and are unknown after reset.
 
 Front-end ports
 ---------------

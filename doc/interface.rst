@@ -89,7 +89,7 @@ Bits 47:18 of a shared lane are not used.
 A global lane belongs to the 128-byte line ``addr[47:7]`` at word ``addr[6:2]``.
 An instruction with the reserved space is accepted, issues no request, takes no store entry and is acknowledged with an empty replay mask.
 
-``col_ready`` is low while the core is in reset, after a core reset until the core's copy of ``WINDOW`` and ``ENABLE`` has arrived (see `Register crossing`_), while the two-entry input buffer is full, and while a store waits there for a free entry (see `Store entries`_).
+``col_ready`` is low while the core is in reset, after a core reset until the core's copy of ``WINDOW`` and ``ENABLE`` has arrived (see `Register crossing`_), while the two-entry input buffer is full, and from the cycle after a store starts waiting there for a free entry (see `Store entries`_).
 When the scheduler keeps the rules below, ``col_ready`` never falls for a full input buffer in a conflict-free stream, and the unit accepts one instruction per cycle.
 
 Store commits (``cmt_``, west)
@@ -251,7 +251,7 @@ A store that needs an entry while all four of its warp's entries are pending wai
 The scheduler avoids this case with ``rpl_full``.
 
 A commit accepted in cycle ``c`` frees its entry for every instruction accepted in cycle ``c+4`` or later.
-``rpl_full[w]`` rises no later than cycle ``a+5`` for a store of warp ``w`` accepted in cycle ``a`` that takes the last free entry.
+``rpl_full[w]`` rises no later than cycle ``a+5`` for a store of warp ``w`` accepted in cycle ``a`` that takes the last free entry, or three cycles after the store leaves the input buffer if that is later.
 It falls no later than cycle ``c+6`` after a commit of that warp accepted in cycle ``c``.
 
 Hazard rules
