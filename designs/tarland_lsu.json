@@ -32,13 +32,25 @@
     "top": "tb_tarland_lsu",
     "files": [
       "tb/lsu_sram_fault_pkg.sv",
+      "tb/lsu_ref_pkg.sv",
+      "tb/lsu_bench_pkg.sv",
       "tb/tb_tarland_lsu.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=hazards",
+      "+test=full_warp",
+      "+test=ecc",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
