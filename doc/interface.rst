@@ -292,7 +292,7 @@ Rules the unit relies on
 The unit is correct only when its neighbours keep these three rules.
 
 1. The scheduler has at most one instruction per warp between acceptance and acknowledge, and it sends a load's replayed lanes before that warp's next instruction. A replay therefore never passes a younger store of its warp.
-2. The banks commit a store only after all its writes are done and all four slices have shown ``bank_done`` with ``bank_write`` high for its warp and tag. A ``bank_done`` with ``bank_write`` low is never committed.
+2. The banks commit a store only after all its writes are done and all four slices have shown ``bank_done`` with ``bank_write`` high for its warp and tag. A ``bank_done`` with ``bank_write`` low is never committed. Each bank completes its writes in the order in which it takes them.
 3. A core reset resets the whole core domain of the load-store pipe. The banks drop the commits that they owe, and the collector drops every instruction that awaits an acknowledge.
 
 AHB-Lite registers (``ahb_``, west)
