@@ -1,4 +1,4 @@
-// Bench records of accepted instructions
+// Bench models and port checks
 
 package lsu_bench_pkg;
 
@@ -274,7 +274,7 @@ package lsu_bench_pkg;
     // Full flag events
     int          full_event [WARPS];
     longint      full_event_cycle [WARPS];
-    logic [47:0] full_history [64];
+    logic [47:0] full_history [256];
     longint      history_start = 0;
 
     // Core reset
@@ -360,7 +360,7 @@ package lsu_bench_pkg;
     bit          backstop_released = 1'b0;
 
     // ---------------------------------------------------------------------------
-    // Model helpers
+    // Model queries
 
     function bit warp_full(int w);
       for (int e = 0; e < ENTRIES; e++) begin
@@ -595,6 +595,7 @@ package lsu_bench_pkg;
       flight_t f;
       bit was_full;
       commits_accepted++;
+      if (trace) $display("commit cycle %0d warp %0d entry %0d", cycle, w, e);
       if (w >= WARPS || !entry_pending[w][e]) return;
       if (w == backstop_warp) backstop_released = 1'b1;
       was_full = warp_full(w);
@@ -615,9 +616,18 @@ package lsu_bench_pkg;
     // ---------------------------------------------------------------------------
     // Entry of a store, seen on the bank port
 
+    // First cycle from a given one in which rpl_full of a warp was seen high
+    function longint first_full(int w, longint start, longint limit);
+      for (longint c = start; c < limit; c++) begin
+        if (full_history[c % 256][w]) return c;
+      end
+      return limit;
+    endfunction
+
     function void resolve_entry(flight_t f, int e);
       int w;
       longint taken;
+      longint due;
       w = f.in.warp;
       if (!f.entry_allowed[e]) begin
         fail($sformatf("%s took entry %0d, allowed %04b (lowest free entry)", describe(f.in), e, f.entry_allowed));
@@ -636,9 +646,14 @@ package lsu_bench_pkg;
         full_event_cycle[w] = taken;
 
         // Check the full flag since it had to rise
-        for (longint c = taken + 5; c < cycle; c++) begin
-          if (c >= history_start && c > cycle - 60 && !full_history[c % 64][w]) begin
-            fail($sformatf("rpl_full[%0d] low in cycle %0d, store accepted in cycle %0d took the last entry", w, c - taken + 5, taken));
+        // The flag may also wait three cycles after the store leaves the input
+        // buffer, which is at least five cycles before its first bank output.
+        due = taken + 5;
+        if (cycle - 2 > due) due = cycle - 2;
+        for (longint c = due; c < cycle; c++) begin
+          if (c >= history_start && c > cycle - 250 && !full_history[c % 256][w]) begin
+            fail($sformatf("rpl_full[%0d] still low in cycle %0d after the acceptance in cycle %0d of %s, which took the last entry (first bank request in cycle %0d, flag high from cycle %0d)",
+                           w, c - taken, taken, describe(f.in), cycle - taken, first_full(w, c, cycle) - taken));
             break;
           end
         end
@@ -1152,6 +1167,8 @@ package lsu_bench_pkg;
         col_valid_next = 1'b0;
         col_warp_next = 6'(random_range(0, 63));
         col_opcode_next = 3'(random_range(0, 7));
+        col_base_next = {16'(random_word()), random_word()};
+        col_imm_next = random_word();
         col_mask_next = random_word();
       end
     endfunction
@@ -1315,7 +1332,7 @@ package lsu_bench_pkg;
 
     function void core_step();
       bit ignore;
-      full_history[cycle % 64] = rpl_full;
+      full_history[cycle % 256] = rpl_full;
       bank_writes_step(1'b0);
 
       // Core reset
@@ -1620,7 +1637,7 @@ package lsu_bench_pkg;
     endfunction
 
     // ---------------------------------------------------------------------------
-    // Stimulus helpers
+    // Stimulus builders
 
     function int ahb_enqueue(logic [11:0] addr, bit write, logic [2:0] size, logic [31:0] wdata,
                                        logic [1:0] trans = TRANS_NONSEQ, bit sel = 1'b1, bit hready_low = 1'b0);

@@ -217,7 +217,7 @@ module tb_tarland_lsu;
   end
 
   // ---------------------------------------------------------------------------
-  // Test helpers
+  // Test tasks
 
   task automatic ahb_wait(int id);
     while (!bench.ahb_result_done.exists(id)) @(posedge hclk);
@@ -261,14 +261,20 @@ module tb_tarland_lsu;
         break;
       end
     end while (data[1] || data[0]);
-    clk_cycles(4);
   endtask
 
+  // Write the registers, wait for the copy and probe the window right after it
   task automatic write_config(logic [31:0] window, logic [31:0] enable);
+    logic [29:0] old_window;
+    old_window = bench.reg_window[29:0];
+    if (old_window[29:14] != window[29:14] || old_window == window[29:0]) old_window = window[29:0] ^ 30'h1;
     $display("[%0d] write WINDOW %08h ENABLE %08h", bench.cycle, window, enable);
     ahb_write(REG_WINDOW, window);
     ahb_write(REG_ENABLE, enable);
     settle_config();
+    wait_warp(47);
+    bench.send(bench.window_probe(window[29:0], old_window), 1'b1);
+    wait_warp(47);
   endtask
 
   // Poll ERR_COUNT until it shows the model's counts
@@ -692,8 +698,9 @@ module tb_tarland_lsu;
     bench.start_feed(2, 150, 7);
     clk_cycles(10);
     bench.send(bench.single_word(7, 1'b1, 5, 505));
+    for (int i = 0; i < 400 && bench.backstop_cycle < 0; i++) clk_cycles(1);
+    if (bench.backstop_cycle < 0) bench.fail("store to the full warp was never accepted");
     clk_cycles(60);
-    if (bench.backstop_cycle < 0) bench.fail("store to the full warp was not held back");
     bench.hold_commits[7] = 1'b0;
     finish_feed();
     wait_warp(7);
@@ -704,6 +711,17 @@ module tb_tarland_lsu;
     // Full flag falls and rises again
     fill_entries(7, 8, 600);
     release_entries(7);
+
+    // Store that takes the last entry while slice 2 holds up the input buffer
+    $display("[%0d] last entry taken behind conflicts", bench.cycle);
+    bench.hold_commits[6] = 1'b1;
+    for (int k = 0; k < ENTRIES - 1; k++) bench.send(bench.single_word(6, 1'b1, k, 650 + k));
+    wait_warp(6);
+    for (int w = 8; w < 16; w++) bench.send(bench.conflict_instruction(w, 1'b0, 16, 32));
+    clk_cycles(12);
+    bench.send(bench.single_word(6, 1'b1, 3, 653));
+    wait_idle();
+    release_entries(6);
   endtask
 
   task automatic run_ecc();
@@ -1208,7 +1226,7 @@ module tb_tarland_lsu;
     for (int s = 0; s < SLICES; s++) begin
       for (int a = 0; a < 64; a++) bench.flip_model[s][a] = '0;
     end
-    for (int i = 0; i < 64; i++) bench.full_history[i] = '0;
+    for (int i = 0; i < 256; i++) bench.full_history[i] = '0;
     bench.cfg_allowed.push_back(make_config(WINDOW_RESET, ENABLE_RESET));
     bench.note_count();
     $display("test %s seed %0d", bench.test_name, bench.seed);
