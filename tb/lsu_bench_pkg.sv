@@ -1259,9 +1259,12 @@ package lsu_bench_pkg;
       logic [47:0] target [LANES];
       int order [LANES];
       bit store;
-      permutation(order);
-      for (int lane = 0; lane < LANES; lane++) target[lane] = shared_address(order[lane], random_range(0, ROWS - 1));
       store = free_entries(w) >= 2 && !rpl_full[w] && chance(35);
+
+      // Keep stores on even rows and loads on odd rows, so that no load of the
+      // stretch hits a store of the stretch and every request issues
+      permutation(order);
+      for (int lane = 0; lane < LANES; lane++) target[lane] = shared_address(order[lane], 2 * random_range(0, ROWS / 2 - 1) + (store ? 0 : 1));
       return build(w, store, SPACE_SHARED, '1, target);
     endfunction
 

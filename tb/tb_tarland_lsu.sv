@@ -401,6 +401,11 @@ module tb_tarland_lsu;
     bench.commit_delay_max = 10;
     $display("[%0d] mixed traffic done, %0d instructions", bench.cycle, bench.accepted_total);
 
+    // Wait for every store entry to be committed
+    for (int w = 0; w < WARPS; w++) begin
+      while (bench.free_entries(w) < ENTRIES) @(posedge clk);
+    end
+
     // Conflict-free stretch
     $display("[%0d] conflict-free stretch", bench.cycle);
     bench.stretch_on = 1'b1;
