@@ -1,0 +1,148 @@
+# Implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+REVISION ?= base
+PLACE_DENSITY ?= 0.60
+
+# fail stops a level's global placement on an unconstrained endpoint; report only lists them
+UNCONSTRAINED_ENDPOINTS_lsu_slice ?= fail
+UNCONSTRAINED_ENDPOINTS_lsu_frontend ?= fail
+UNCONSTRAINED_ENDPOINTS_tarland_lsu ?= fail
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+BUILD_ROOT := $(PROJECT_ROOT)/build
+SHELL := /bin/bash
+
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Key each stage on content
+# A stage leaves a stamp named after a hash of its scripts, its settings
+# and the stamp before it, and runs again only when that hash changes,
+# never because a file's date moved. Stamps are order-only prerequisites.
+hash = $(shell cat $(1) /dev/null | { cat; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+# Sources of each level
+RTL_lsu_slice := $(sort $(wildcard $(PROJECT_ROOT)/rtl/lsu_slice*.v) $(wildcard $(PROJECT_ROOT)/rtl/lsu_secded_*.v)) \
+                 $(PROJECT_ROOT)/rtl/lsu_sram_64x256.v $(PROJECT_ROOT)/rtl/lsu_clock_gate.v
+RTL_lsu_frontend := $(sort $(wildcard $(PROJECT_ROOT)/rtl/lsu_frontend*.v)) $(PROJECT_ROOT)/rtl/lsu_clock_gate.v
+RTL_tarland_lsu := $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v))
+
+# The implementation SDC leaves the scan enable free; the mode SDCs are for sign-off
+sdc_of = $(firstword $(wildcard $(PROJECT_ROOT)/flow/sdc/$(1).sdc) $(PROJECT_ROOT)/flow/sdc/$(1).func.sdc)
+
+SCRIPTS_floorplan := floorplan.tcl load.tcl plan.tcl
+SCRIPTS_macros := macros.tcl check_macros.tcl load.tcl plan.tcl
+SCRIPTS_pins := pins.tcl load.tcl plan.tcl
+SCRIPTS_pdn := pdn.tcl check_supply.tcl load.tcl plan.tcl
+SCRIPTS_global := global_place.tcl constraints.tcl block_nets.tcl load.tcl plan.tcl
+SCRIPTS_place := place.tcl block_nets.tcl load.tcl plan.tcl
+SCRIPTS_abstract := abstract.tcl load.tcl
+
+# One level's stages
+# $(1) level, $(2) levels whose abstracts it reads
+define level_rules
+$(1)_DIR := $(BUILD_ROOT)/$(1)
+$(1)_STAGE_DIR := $(BUILD_ROOT)/$(1)/$(REVISION)
+$(1)_SDC := $(call sdc_of,$(1))
+
+$(1)_HASH_synth := $$(call hash,$(FLOW_DIR)/$(1)/config.mk $$(RTL_$(1)),$(DONT_USE_CELLS))
+$(1)_HASH_floorplan := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_floorplan)),$$($(1)_HASH_synth) $(REVISION) $$(foreach b,$(2),$$($$(b)_HASH_abstract)))
+$(1)_HASH_macros := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_macros)),$$($(1)_HASH_floorplan))
+$(1)_HASH_pins := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_pins)),$$($(1)_HASH_macros))
+$(1)_HASH_pdn := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_pdn)),$$($(1)_HASH_pins))
+$(1)_HASH_global := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_global)) $$($(1)_SDC),$$($(1)_HASH_pdn) $(NUM_CORES) $(PLACE_DENSITY) $(UNCONSTRAINED_ENDPOINTS_$(1)))
+$(1)_HASH_place := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_place)),$$($(1)_HASH_global))
+$(1)_HASH_abstract := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_abstract)) $$($(1)_SDC),$$($(1)_HASH_place))
+
+$(1)_STAMP_synth := $$($(1)_DIR)/.synth.$$($(1)_HASH_synth)
+$(1)_STAMP_floorplan := $$($(1)_STAGE_DIR)/.floorplan.$$($(1)_HASH_floorplan)
+$(1)_STAMP_macros := $$($(1)_STAGE_DIR)/.macros.$$($(1)_HASH_macros)
+$(1)_STAMP_pins := $$($(1)_STAGE_DIR)/.pins.$$($(1)_HASH_pins)
+$(1)_STAMP_pdn := $$($(1)_STAGE_DIR)/.pdn.$$($(1)_HASH_pdn)
+$(1)_STAMP_global := $$($(1)_STAGE_DIR)/.global.$$($(1)_HASH_global)
+$(1)_STAMP_place := $$($(1)_STAGE_DIR)/.place.$$($(1)_HASH_place)
+$(1)_STAMP_abstract := $$($(1)_STAGE_DIR)/.abstract.$$($(1)_HASH_abstract)
+
+$(1)_ENV := LEVEL=$(1) BUILD_DIR=$$($(1)_STAGE_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_HOME=$(FLOW_HOME) \
+            NETLIST=$$($(1)_DIR)/synth.v SDC_FILE=$$($(1)_SDC) REVISION=$(REVISION) \
+            BLOCKS_DIR=$(BUILD_ROOT) PLACE_DENSITY=$(PLACE_DENSITY) UNCONSTRAINED_ENDPOINTS=$(UNCONSTRAINED_ENDPOINTS_$(1))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-macros $(1)-pins $(1)-pdn $(1)-global $(1)-place $(1)-abstract
+$(1)-synth: $$($(1)_STAMP_synth)
+$(1)-floorplan: $$($(1)_STAMP_floorplan)
+$(1)-macros: $$($(1)_STAMP_macros)
+$(1)-pins: $$($(1)_STAMP_pins)
+$(1)-pdn: $$($(1)_STAMP_pdn)
+$(1)-global: $$($(1)_STAMP_global)
+$(1)-place: $$($(1)_STAMP_place)
+$(1)-abstract: $$($(1)_STAMP_abstract)
+
+# Synthesize in ORFS, from a clean work area
+$$($(1)_STAMP_synth):
+	@echo "flow: synthesizing $(1)"
+	rm -rf $$($(1)_DIR)/orfs $$($(1)_DIR)/.synth.*
+	mkdir -p $$($(1)_DIR)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$$($(1)_DIR)/orfs \
+	  FLOW_HOME=$(FLOW_HOME) PLATFORM=asap7 NUM_CORES=$(NUM_CORES) SDC_FILE=$$($(1)_SDC) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  $$($(1)_DIR)/orfs/results/asap7/$(1)/base/1_2_yosys.v > $$($(1)_DIR)/synth.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/synth.log; exit 1; }
+	cp $$($(1)_DIR)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$($(1)_DIR)/synth.v
+	cp $$($(1)_DIR)/orfs/reports/asap7/$(1)/base/synth_stat.txt $$($(1)_DIR)/synth_stat.txt
+	grep -E "cells$$$$|Chip area" $$($(1)_DIR)/synth_stat.txt
+	touch $$@
+
+# Run one Tcl stage
+# $$(1) stage, $$(2) script
+$(1)_run = mkdir -p $$($(1)_STAGE_DIR)/logs && rm -f $$($(1)_STAGE_DIR)/.$$(1).* && \
+	echo "flow: $(1) $$(1)" && \
+	$$($(1)_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/$$(2) 2>&1 | grep --line-buffered -v STA-1212 > $$($(1)_STAGE_DIR)/logs/$$(1).log; \
+	status=$$$${PIPESTATUS[0]}; grep -E "^(flow|floorplan|macros|pins|pdn|check_[a-z]+|constraints|place|abstract|global):" $$($(1)_STAGE_DIR)/logs/$$(1).log; \
+	if [ $$$$status -ne 0 ]; then tail -5 $$($(1)_STAGE_DIR)/logs/$$(1).log; exit $$$$status; fi; touch $$@
+
+$$($(1)_STAMP_floorplan): | $$($(1)_STAMP_synth) $$(foreach b,$(2),$$($$(b)_STAMP_abstract))
+	@$$(call $(1)_run,floorplan,floorplan.tcl)
+$$($(1)_STAMP_macros): | $$($(1)_STAMP_floorplan)
+	@$$(call $(1)_run,macros,macros.tcl)
+$$($(1)_STAMP_pins): | $$($(1)_STAMP_macros)
+	@$$(call $(1)_run,pins,pins.tcl)
+$$($(1)_STAMP_pdn): | $$($(1)_STAMP_pins)
+	@$$(call $(1)_run,pdn,pdn.tcl)
+$$($(1)_STAMP_global): | $$($(1)_STAMP_pdn)
+	@$$(call $(1)_run,global,global_place.tcl)
+$$($(1)_STAMP_place): | $$($(1)_STAMP_global)
+	@$$(call $(1)_run,place,place.tcl)
+$$($(1)_STAMP_abstract): | $$($(1)_STAMP_place)
+	@$$(call $(1)_run,abstract,abstract.tcl)
+endef
+
+$(eval $(call level_rules,lsu_slice,))
+$(eval $(call level_rules,lsu_frontend,))
+$(eval $(call level_rules,tarland_lsu,lsu_slice lsu_frontend))
+
+.PHONY: flow-place
+flow-place: lsu_slice-place lsu_frontend-place tarland_lsu-place
+
+# Pictures of the placed levels
+# $(1) level
+define image_rules
+.PHONY: $(1)-image
+$(1)-image: $$($(1)_STAMP_place)
+	@echo "flow: picture of $(1)"
+	@$$($(1)_ENV) $(OPENROAD) $(FLOW_SCRIPTS)/picture_data.tcl > $$($(1)_STAGE_DIR)/logs/image.log 2>&1
+	@mkdir -p $(PROJECT_ROOT)/doc/images
+	@BOXES_FILE=$$($(1)_STAGE_DIR)/6_place.boxes IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_placed.png \
+	  klayout -zz -r $(FLOW_SCRIPTS)/layout_image.py >> $$($(1)_STAGE_DIR)/logs/image.log 2>&1
+	@BOXES_FILE=$$($(1)_STAGE_DIR)/6_place.boxes IMAGE_FILE=$$($(1)_STAGE_DIR)/reports/$(1)_congestion.png \
+	  CONGESTION_REPORT=$$($(1)_STAGE_DIR)/reports/place_congestion.rpt \
+	  klayout -zz -r $(FLOW_SCRIPTS)/layout_image.py >> $$($(1)_STAGE_DIR)/logs/image.log 2>&1
+	@grep "layout_image:" $$($(1)_STAGE_DIR)/logs/image.log
+endef
+
+$(eval $(call image_rules,lsu_slice))
+$(eval $(call image_rules,lsu_frontend))
+$(eval $(call image_rules,tarland_lsu))

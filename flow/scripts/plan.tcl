@@ -1,0 +1,118 @@
+# Floorplan figures
+
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+
+# Outline
+set outline_height 101.0
+set north_cut [expr {$revision eq "B" ? 10.1 : 0.0}]
+set strip_height 12.096
+set west_region 24.0
+set east_region 12.0
+set channel_width 10.0
+
+# Partition row
+# The SRAMs sit flush with the north edge, so their lower edge lands on
+# the 2.16 um grid that both the 0.27 um rows and the 0.048 um M4 tracks
+# share. The partition height follows from that, 87.84 um in the base.
+set sram_width 33.25
+set sram_height 46.8
+set sram_grid 2.16
+set partition_height_base 87.84
+set sram_bottom [expr {floor(($partition_height_base - $north_cut - $sram_height) / $sram_grid + 1e-6) * $sram_grid}]
+set partition_height [expr {$sram_bottom + $sram_height}]
+
+# Block widths are 0.432 * n + 0.216 um, so that a block placed R0 or MY
+# at an origin on the 0.432 um grid keeps its M5 pins on the top's tracks.
+set block_grid 0.432
+set block_offset 0.216
+
+# Starting utilizations
+# The top's logic goes into its west region, sized at 50%.
+set utilization(lsu_slice) 0.41
+set utilization(lsu_frontend) 0.48
+set utilization(tarland_lsu) 0.50
+
+# Supply straps
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_pitch_sram 10.8
+set m7_strap_width 0.544
+set m7_strap_spacing 0.128
+set m7_strap_pitch 10.8
+
+# Broadcast slots
+# The broadcast crosses every slice on horizontal tracks, half of it on
+# M6 over the SRAMs and half on M4 and M6 in the southern band. The
+# slice's bc_in and bc_out pins and the front end's bcw and bce pins all
+# use this list, so the pins of neighbouring blocks face each other.
+# pdngen centres the first M6 pair half a pitch above the lowest row
+# (0.54 um), and the wider straps over the SRAMs fall on every second
+# of those places, so every M6 slot keeps clear of that one pattern.
+proc broadcast_slots {count} {
+  global partition_height sram_bottom m6_strap_pitch m6_strap_width m6_strap_spacing
+
+  set m4_pitch 0.048
+  set m4_offset 0.012
+  set m6_pitch 0.064
+  set m6_offset 0.016
+  set row_origin 0.54
+  set clearance 0.1
+
+  set strap_start [expr {$row_origin + $m6_strap_pitch / 2 - $m6_strap_width / 2}]
+  set strap_pair [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+  set upper [list]
+  set lower_m6 [list]
+  set lower_m4 [list]
+
+  # Take every second M6 track over the SRAMs
+  for {set y [expr {$m6_offset + ceil(($sram_bottom + 0.5 - $m6_offset) / $m6_pitch) * $m6_pitch}]} \
+      {$y < $partition_height - 0.5} {set y [expr {$y + 2 * $m6_pitch}]} {
+    set phase [expr {fmod($y - $strap_start + $clearance, $m6_strap_pitch)}]
+    if {$phase < $strap_pair + 2 * $clearance} {
+      continue
+    }
+    lappend upper [list M6 [format %.3f $y]]
+  }
+
+  # Take every second M6 and every fourth M4 track in the southern band
+  for {set y [expr {$m6_offset + ceil((4.0 - $m6_offset) / $m6_pitch) * $m6_pitch}]} \
+      {$y < $sram_bottom - 1.0} {set y [expr {$y + 2 * $m6_pitch}]} {
+    set phase [expr {fmod($y - $strap_start + $clearance, $m6_strap_pitch)}]
+    if {$phase < $strap_pair + 2 * $clearance} {
+      continue
+    }
+    lappend lower_m6 [list M6 [format %.3f $y]]
+  }
+  for {set y [expr {$m4_offset + ceil((4.0 - $m4_offset) / $m4_pitch) * $m4_pitch}]} \
+      {$y < $sram_bottom - 1.0} {set y [expr {$y + 4 * $m4_pitch}]} {
+    lappend lower_m4 [list M4 [format %.3f $y]]
+  }
+
+  # Fill half over the SRAMs, or more where the southern band is short,
+  # and the rest alternately on M4 and M6 below
+  set lower_count [expr {[llength $lower_m4] + [llength $lower_m6]}]
+  set upper_count [expr {min([llength $upper], max($count / 2, $count - $lower_count))}]
+  set slots [lrange $upper 0 [expr {$upper_count - 1}]]
+  set i 0
+  set j 0
+  while {[llength $slots] < $count} {
+    if {($i + $j) % 2 == 0 && $i < [llength $lower_m4]} {
+      lappend slots [lindex $lower_m4 $i]
+      incr i
+    } elseif {$j < [llength $lower_m6]} {
+      lappend slots [lindex $lower_m6 $j]
+      incr j
+    } elseif {$i < [llength $lower_m4]} {
+      lappend slots [lindex $lower_m4 $i]
+      incr i
+    } else {
+      error "broadcast needs $count slots, the partition has [llength $slots]"
+    }
+  }
+  return $slots
+}

@@ -1,0 +1,17 @@
+run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell count,area um2
+1,synth-1,lsu_slice,synthesis,,,,,,30693,4373.2
+2,synth-1,lsu_frontend,synthesis,,,,,,30067,4137.3
+3,synth-1,tarland_lsu,synthesis,,,,,,12802,1762.6
+4,slice-pdn-1,lsu_slice,power grid (failed),,,,,,30693,4373.2
+5,slice-place-1,lsu_slice,detailed placement (failed),-0.148,-2.680,,,,37736,
+6,frontend-place-1,lsu_frontend,placement,-0.045,-1.306,-0.001,0,,33527,4446.5
+7,slice-place-2,lsu_slice,placement (congestion estimate stopped),-0.016,,0.033,,,,
+8,frontend-place-2,lsu_frontend,placement,0.004,0.000,0.000,0,,35434,4589.0
+9,slice-place-3,lsu_slice,placement,0.000,0.000,0.033,17771,,37066,5029.9
+10,slice-place-4,lsu_slice,placement,-0.067,-10.583,0.034,56461,,37938,5174.2
+11,slice-place-5,lsu_slice,placement,-0.080,-15.016,0.033,35001,,37244,5059.9
+12,frontend-place-3,lsu_frontend,placement,0.006,0.000,-0.001,0,,35848,4625.3
+13,top-place-1,tarland_lsu,detailed placement (failed),,,,,,,
+14,top-place-1,tarland_lsu,placement,0.048,0.000,0.010,61878,,13482,1989.8
+15,top-place-2,tarland_lsu,placement,-0.347,-4.691,0.013,4020,,13315,1973.3
+16,top-place-2,tarland_lsu,placement (trial at 8 threads),0.005,0.000,0.015,3073,,13096,1940.5
