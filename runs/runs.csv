@@ -15,3 +15,6 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 14,top-place-1,tarland_lsu,placement,0.048,0.000,0.010,61878,,13482,1989.8
 15,top-place-2,tarland_lsu,placement,-0.347,-4.691,0.013,4020,,13315,1973.3
 16,top-place-2,tarland_lsu,placement (trial at 8 threads),0.005,0.000,0.015,3073,,13096,1940.5
+17,place-final,lsu_slice,placement,-0.002,-0.003,0.033,15484,,36262,4938.9
+18,place-final,lsu_frontend,placement,0.014,0.000,0.000,0,,35729,4615.3
+19,place-final,tarland_lsu,placement,-0.033,-0.033,0.006,2478,,13076,1948.2

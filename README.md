@@ -7,27 +7,27 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 
 ![lsu_slice after placement](doc/images/lsu_slice_placed.png)
 
-*One slice after placement (run slice-place-3): the four SRAMs along the north edge, logic in the channels and the southern band.*
+*One slice after placement (run place-final): the four SRAMs along the north edge, logic in the channels and the southern band.*
 
 ## Status
 
 The design is **not signed off**.
 The RTL, testbench, protocol models and constraints of every level exist, and all three levels are placed at 900 MHz, the top with the partitions as blocks.
 No level has been routed, so no full `signoff` run has been made yet.
-The figures below come from the runs named beside them (runs/runs.csv and the records there). The placement runs were made on the RTL as committed in `7ae370b`, which has not changed since; the bench figures come from commit `41e55b1`. The flow scripts went on changing after slice-place-3 (slice-place-4 and -5 tried other SRAM arrangements and were worse), so a rebuild of the slice may not repeat its figures exactly.
+The figures below come from the runs named beside them (runs/runs.csv and the records there). The placement figures come from run place-final, made with the committed flow on the RTL as committed in `7ae370b`, which has not changed since. The bench figures come from commit `41e55b1`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | placed with ideal clocks, see the next row | |
-| Placed slack within 5% of the period at every level | WNS >= -0.055 ns | `lsu_slice` 0.000, `lsu_frontend` +0.006, `tarland_lsu` +0.005 ns (the top timed on the partitions' slow-corner models) | slice-place-3, frontend-place-3, top-place-2 |
+| Placed slack within 5% of the period at every level | WNS >= -0.055 ns | `lsu_slice` -0.002, `lsu_frontend` +0.014, `tarland_lsu` -0.033 ns (the top timed on the partitions' placed slow-corner models, an estimate) | place-final |
 | Instructions per cycle, conflict-free | >= 1.0 | 1.000 | bench `test=workload` |
 | Bank requests per cycle, conflict-free | >= 32 | 32.0 | bench `test=workload` |
 | Acceptance to first bank request | <= 8 cycles | 7 | bench `test=workload` |
-| Cells (about 126,000 placed) | about 126,000 | 30,693 per slice, 30,067 front end, 12,802 top at synthesis; 37,066 per slice, 35,848 front end and 13,096 top placed, 197,208 in all (open) | synth-1, slice-place-3, frontend-place-3, top-place-2 |
-| SLVT share | <= 35% | 2.2% (slice) | slice-place-3 |
+| Cells (about 126,000 placed) | about 126,000 | 30,693 per slice, 30,067 front end, 12,802 top at synthesis; 36,262 per slice, 35,729 front end and 13,076 top placed, 193,853 in all (open) | synth-1, place-final |
+| SLVT share | <= 35% | 0.4% (slice), under 0.1% (front end and top) | place-final |
 | Starting utilization | slice 41%, front end 48% | 40.9%, 48% | floorplan (doc/floorplan.rst) |
-| Outline | about 8:1 | 953.6 x 101.0 um, 9.4:1 (open) | floorplan of slice-place-3 |
-| Global route overflow at placement | none | slice 17,771, top 3,073, front end 0 (open) | slice-place-3, top-place-2, frontend-place-3 |
+| Outline | about 8:1 | 953.6 x 101.0 um, 9.4:1 (open) | floorplan (doc/floorplan.rst) |
+| Global route overflow at placement | none | slice 15,484, top 2,478, front end 0 (open) | place-final |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
 
 ## Closed and open
@@ -41,8 +41,8 @@ Closed:
 - Floorplan, macro, pin, grid and placement stages as the project's own Tcl scripts for both partitions; the top places with the partitions as blocks (runs/top-place-1.rst).
 
 Open (each with its figure in signoff/pending or runs/):
-- Slice global route overflow of 17,771 over the inner SRAMs (review finding 9 still holds at this width), and 3,073 at the top.
-- Placed cells, 197,208 in all, are far above the requirements' 126,000: every level synthesized larger than its estimate.
+- Slice global route overflow of 15,484 over the inner SRAMs (review finding 9 still holds at this width), and 2,478 at the top.
+- Placed cells, 193,853 in all, are far above the requirements' 126,000: every level synthesized larger than its estimate.
 - Cells lie within the SRAM keep-out after the slice's global placement (signoff/pending, floorplan check).
 - Outline 9.4:1 against about 8:1, because both partitions came out wider than planned at their starting utilizations.
 - `hresetn` is constrained against `hclk` in the SDC, but the locked port limits name only `ahb_*`, so sign-off's port check does not cover it.
