@@ -129,12 +129,12 @@ Each pair shares a 14 um channel for the read registers and the SEC-DED logic.
 A 3.024 um column of rows stays free on the west and east edges, where the buffers of the broadcast pins over the SRAMs go.
 With the SRAMs flush with those edges too, the legalizer found no site for those buffers (``runs/slice-place-1.rst``).
 The 23.7 um between the pairs is the width that the synthesized area adds over the plan.
-Putting the pairs back to back and giving that width to the channels doubled the global-route overflow (``runs/slice-place-3.rst``), so the gap stays.
+Putting the pairs back to back and giving that width to the channels doubled the global-route overflow, and closing the gap to placement raised it too (``runs/slice-place-4.rst``), so the gap stays open.
 
 Taps and end caps keep 1.08 um from every SRAM.
 During global placement each channel carries a partial blockage of 60%, because 520 SRAM pins enter it from either side.
 The placement stage deletes the blockages before legalization, since the legalizer treats them as hard.
-The serializer, the hazard compare and the bank request registers fill the southern band, 41 um tall, under the bank pins.
+The southern band, 41 um tall, holds the rest of the logic above the bank pins.
 
 Top
 ---
@@ -253,6 +253,39 @@ At the top a macro grid over each partition joins the top's M7 to the partition'
 The grid stage then checks that each supply pin is connected, that each net forms one grid (``check_power_grid``), and that no signal pin lies on or beside a strap of its layer.
 The static IR drop (2% in a partition, 1% at the top, 3 mW per SRAM) has not been analysed yet.
 
+Placement
+---------
+
+With this floorplan every level places legally and within the -0.055 ns setup target at the slow corner, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - WNS (ns)
+     - TNS (ns)
+     - Cells
+     - Global-route overflow after 5 rounds
+   * - ``lsu_slice``
+     - -0.002
+     - -0.003
+     - 36,262
+     - 15,484
+   * - ``lsu_frontend``
+     - 0.014
+     - 0.000
+     - 35,729
+     - 0
+   * - ``tarland_lsu``
+     - -0.033
+     - -0.033
+     - 13,076
+     - 2,478
+
+The slice's overflow is horizontal and lies over the two inner SRAMs and the southern band below them, where about 2,000 nets cross the middle of the slice, the 564 broadcast nets among them (``runs/slice-place-3.rst``, ``runs/slice-place-4.rst``).
+It is the open risk of this floorplan.
+The worst paths, the runs and the pictures (``doc/images/<level>_placed.png``) are recorded in ``runs/``.
+
 Running the stages
 ------------------
 
@@ -271,5 +304,21 @@ A stage runs again only when the content of one of its inputs changes: each stag
 Results go to ``build/<level>/<revision>/``, with logs in ``logs/`` and timing and congestion reports in ``reports/``.
 ``ci/flow_slice.sh`` runs the slice from synthesis to global placement at 8 threads.
 
-Revision B has not been run.
-For it, ``plan.tcl`` gives a 77.04 um partition with the SRAMs' lower edge at 30.24 um, and the broadcast then takes 282 slots over the SRAMs, 132 on M4 and 150 on M6 below them.
+Revision B has been run through the power grid of both partitions, not yet through placement or at the top.
+Its partitions keep their widths and are 77.04 um tall, with the SRAMs' lower edge at 30.24 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Outline (um)
+     - Utilization
+   * - ``lsu_slice``
+     - 190.728 x 77.04
+     - 51.0%
+   * - ``lsu_frontend``
+     - 113.832 x 77.04
+     - 54.8%
+
+The broadcast takes 282 slots over the SRAMs, 132 on M4 and 150 on M6 below them, and every pin clears the straps.
+The west region and the partition widths come from the base outline, so that revision B's top places every block, and with it every north pin, at the base x-coordinates.

@@ -68,4 +68,4 @@ Repeatability and CI
 --------------------
 
 The partitions' global placement and placement stages were also run once at one thread by mistake, and gave the same figures in every column above, overflow included.
-``ci/flow_slice.sh`` ran from a copy of ``flow/``, ``rtl/`` and ``ci/`` with no ``build/`` folder, at eight threads, and passed in 405 s, synthesis included.
+``ci/flow_slice.sh`` ran twice from a copy of ``flow/``, ``rtl/`` and ``ci/`` with no ``build/`` folder, at eight threads, synthesis included: it passed in 405 s, and with the final scripts in 477 s, on a machine that other jobs shared.

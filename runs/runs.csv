@@ -18,3 +18,6 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 17,place-final,lsu_slice,placement,-0.002,-0.003,0.033,15484,,36262,4938.9
 18,place-final,lsu_frontend,placement,0.014,0.000,0.000,0,,35729,4615.3
 19,place-final,tarland_lsu,placement,-0.033,-0.033,0.006,2478,,13076,1948.2
+20,revb-grid-1,lsu_slice,power grid (revision B),,,,,,30923,4265.9
+21,revb-grid-1,lsu_frontend,power grid (revision B),,,,,,38221,4769.9
+22,slice-place-4,lsu_slice,placement (gap closed trial),-0.017,-0.235,0.032,17868,,37470,5098.1

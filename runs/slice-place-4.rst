@@ -58,3 +58,30 @@ The worst path in both runs was the serializer's loop, from one remaining-lane b
 
 The slice-place-3 overflow (17,771 after five rounds, 88% of it on M2, M4 and M6 in the centre) is still open.
 The remaining levers are the share of the broadcast over the SRAMs, a wider M6 pitch in the southern band, and the utilization, and each changes the plan's figures.
+
+Gap closed to global placement
+------------------------------
+
+After the pin fix (``pins-1.rst``), one more trial closed the 23.7 um gap between the pairs to global placement, so that no logic would sit between the inner SRAMs.
+It ran outside the make flow at eight threads and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - WNS (ns)
+     - TNS (ns)
+     - SLVT cells
+     - Overflow after 5 rounds
+   * - open (place-final)
+     - -0.002
+     - -0.003
+     - 144
+     - 15,484
+   * - closed
+     - -0.017
+     - -0.235
+     - 1,658
+     - 17,868
+
+With the gap closed its logic had to go to the channels or the southern band, and the worst 20 um square, at x = 100 um just above the SRAMs' lower edge, rose from 2,306 to 2,947 of overflow.

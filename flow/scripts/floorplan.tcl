@@ -38,15 +38,17 @@ if {$level eq "tarland_lsu"} {
   set lef_width(lsu_slice) [expr {[[[ord::get_db] findMaster lsu_slice] getWidth] / double($dbu)}]
   set lef_width(lsu_frontend) [expr {[[[ord::get_db] findMaster lsu_frontend] getWidth] / double($dbu)}]
   set channel [expr {ceil(($channel_width + $block_offset) / $block_grid) * $block_grid - $block_offset}]
-  set west [expr {max($west_region, $cell_area / $utilization($level) / ($outline_height - $north_cut))}]
+  set west [expr {max($west_region, $cell_area / $utilization($level) / $outline_height)}]
   set west [expr {ceil($west / $block_grid) * $block_grid}]
   puts [format "floorplan: west region %.3f um" $west]
   set width [expr {$west + 4 * $lef_width(lsu_slice) + $lef_width(lsu_frontend) + 4 * $channel + $east_region}]
   set width [expr {ceil($width / 0.054) * 0.054}]
   set height [expr {$outline_height - $north_cut}]
 } else {
+  # Widths come from the base outline, so that revision B keeps every
+  # width and pin x-coordinate and only shortens the partitions.
   set free_area [expr {$cell_area / $utilization($level)}]
-  set width [expr {($free_area + $macro_area) / ($partition_height - $core_bottom)}]
+  set width [expr {($free_area + $macro_area) / ($partition_height_base - $core_bottom)}]
 
   # Leave room for two facing SRAM pairs, their channels and edge columns
   if {$level eq "lsu_slice"} {

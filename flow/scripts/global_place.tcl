@@ -22,7 +22,7 @@ source $::env(FLOW_SCRIPTS)/block_nets.tcl
 
 # Place globally, timing driven
 # Routability-driven placement raised the slice's overflow by 60% and
-# needed twice the SLVT swaps for the same slack, so it stays off.
+# needed twice the SLVT swaps for a similar slack, so it stays off.
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 puts "global: placing at density $density"
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1

@@ -35,9 +35,10 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.010 -repair_tns 100 -skip_last_gasp
 puts "place: repair_timing done"
 
-# Remove the partial blockages
+# Remove the placement blockages
 # They only steer global placement. The legalizer treats every blockage
-# as hard and then finds no site for the cells already in the channels.
+# as hard, and would find no site for the cells in the slice's channels
+# or for the repeaters in the top's strip.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }

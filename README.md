@@ -26,7 +26,7 @@ The figures below come from the runs named beside them (runs/runs.csv and the re
 | Cells (about 126,000 placed) | about 126,000 | 30,693 per slice, 30,067 front end, 12,802 top at synthesis; 36,262 per slice, 35,729 front end and 13,076 top placed, 193,853 in all (open) | synth-1, place-final |
 | SLVT share | <= 35% | 0.4% (slice), under 0.1% (front end and top) | place-final |
 | Starting utilization | slice 41%, front end 48% | 40.9%, 48% | floorplan (doc/floorplan.rst) |
-| Outline | about 8:1 | 953.6 x 101.0 um, 9.4:1 (open) | floorplan (doc/floorplan.rst) |
+| Outline | about 8:1 | 963.1 x 101.0 um, 9.5:1 (open) | floorplan (doc/floorplan.rst) |
 | Global route overflow at placement | none | slice 15,484, top 2,478, front end 0 (open) | place-final |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
 
