@@ -44,7 +44,7 @@ Open (each with its figure in signoff/pending or runs/):
 - Slice global route overflow of 15,484 over the inner SRAMs (review finding 9 still holds at this width), and 2,478 at the top.
 - Placed cells, 193,853 in all, are far above the requirements' 126,000: every level synthesized larger than its estimate.
 - Cells lie within the SRAM keep-out after the slice's global placement (signoff/pending, floorplan check).
-- Outline 9.4:1 against about 8:1, because both partitions came out wider than planned at their starting utilizations.
+- Outline 9.5:1 against about 8:1, because both partitions came out wider than planned at their starting utilizations.
 - `hresetn` is constrained against `hclk` in the SDC, but the locked port limits name only `ahb_*`, so sign-off's port check does not cover it.
 - Scan stitching, clock trees, routing, GDS, full sign-off, flat timing and revision B are not done.
 
