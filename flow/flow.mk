@@ -241,6 +241,16 @@ $(1)-image: $$($(1)_STAMP_place)
 	  CONGESTION_REPORT=$$($(1)_STAGE_DIR)/reports/place_congestion.rpt \
 	  klayout -zz -r $(FLOW_SCRIPTS)/layout_image.py >> $$($(1)_STAGE_DIR)/logs/image.log 2>&1
 	@grep "layout_image:" $$($(1)_STAGE_DIR)/logs/image.log
+
+# Picture of the routed level from its GDS: signal metals M2 to M5 only,
+# since the grid's M6 and M7 straps would cover the rest
+.PHONY: $(1)-routed-image
+$(1)-routed-image: $$($(1)_STAMP_gds)
+	@mkdir -p $(PROJECT_ROOT)/doc/images
+	@GDS_FILE=$$($(1)_STAGE_DIR)/final.gds LAYER_PROPERTIES=$(PLATFORM_DIR)/KLayout/asap7.lyp SHOWN_LAYERS="M2 M3 M4 M5" \
+	  IMAGE_FILE=$(PROJECT_ROOT)/doc/images/$(1)_routed.png \
+	  klayout -zz -r $(FLOW_SCRIPTS)/routed_image.py > $$($(1)_STAGE_DIR)/logs/routed_image.log 2>&1
+	@grep "routed_image:" $$($(1)_STAGE_DIR)/logs/routed_image.log
 endef
 
 $(eval $(call image_rules,lsu_slice))
