@@ -165,17 +165,61 @@ if {$trial} {
     puts "flat_timing: $open_outputs open block outputs have no parasitics at their port"
   }
 
-  # Require parasitics on every driver
+  # Require parasitics on every driver that has a load
+  # A driver with no load has no wire to extract: clock-tree dummy loads,
+  # unread input ports and gates whose output nothing reads. Those are
+  # counted and printed; any other unannotated driver fails the session.
   sta::redirect_string_begin
   report_parasitic_annotation
   set annotation [sta::redirect_string_end]
-  if {[regexp {Found (\d+) unannotated} $annotation -> unannotated] && $unannotated > 0} {
-    fail "$unannotated drivers have no parasitics"
-  }
-  if {![regexp {Found \d+ unannotated} $annotation]} {
+  if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
     fail "report_parasitic_annotation gave no count: [string trim $annotation]"
   }
-  puts "flat_timing: parasitics on every driver"
+  if {$unannotated > 0} {
+    sta::redirect_file_begin $out_dir/unannotated.rpt
+    report_parasitic_annotation -report_unannotated
+    sta::redirect_file_end
+    set unloaded 0
+    set loaded {}
+    set listed 0
+    set source [open $out_dir/unannotated.rpt]
+    while {[gets $source line] >= 0} {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} {
+        continue
+      }
+      incr listed
+      # Count the leaf pins and ports one level downstream of the driver
+      set object [get_pins -quiet $name]
+      if {[llength $object] == 0} {
+        set object [get_ports -quiet $name]
+      }
+      if {[llength $object] == 0} {
+        close $source
+        fail "unannotated driver $name is neither a pin nor a port"
+      }
+      set loads 0
+      foreach load [get_fanout -flat -from $object -pin_levels 1] {
+        if {[get_full_name $load] ne $name} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        incr unloaded
+      } else {
+        lappend loaded $name
+      }
+    }
+    close $source
+    if {$listed != $unannotated} {
+      fail "$unannotated unannotated drivers counted, but $listed listed in $out_dir/unannotated.rpt"
+    }
+    if {[llength $loaded] > 0} {
+      fail "[llength $loaded] drivers with loads have no parasitics, such as [lrange $loaded 0 4] ($out_dir/unannotated.rpt)"
+    }
+    puts "flat_timing: $unloaded drivers without parasitics drive no load ($out_dir/unannotated.rpt)"
+  }
+  puts "flat_timing: parasitics on every driver with a load"
 }
 
 # Read the constraints
