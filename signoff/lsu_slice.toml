@@ -79,3 +79,9 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Test mode reaches every partition so that their test interfaces match
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass, and its clock gates are enabled for shift by scan_en; the port is kept so that every partition has the same test interface (interface, test ports)"

@@ -116,3 +116,9 @@ reason = "request and acknowledge of the two four-phase handshakes, and the core
 scheme = "qualified"
 from = ["u_config_cross.hold", "u_count_cross.hold"]
 reason = "holding registers, loaded only when a handshake starts and captured only after the synchronized request"
+
+# AHB-Lite inputs that the register file does not need (interface, AHB-Lite register map)
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are words decoded by haddr[3:2] with only word transfers supported, so the byte-lane bits carry nothing; NONSEQ and SEQ both start a transfer, which htrans[1] alone tells; no register field reaches bits 31:30 of a write"
