@@ -37,3 +37,7 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 36,flow-2,tarland_lsu,placement,-0.227,-84.892,-0.023,,,13874,2281.0
 37,flow-2,tarland_lsu,clock tree (partitions hung by arrival),-0.415,-193.267,-0.099,,,,
 38,flow-2,tarland_lsu,detailed route and extraction (six rounds),-0.542,-326.963,-0.216,0,6,19380,
+39,signoff-1,lsu_slice,full sign-off on the routed slice of flow-2,-0.437,-115.5,-0.037,,,,
+40,signoff-1,lsu_frontend,full sign-off on the routed front end of flow-2,-0.170,-4.523,-0.004,,,,
+41,signoff-1,tarland_lsu,full sign-off on the routed top of flow-2 (drc ended by the out-of-memory killer),-0.542,-322.6,-0.100,,,,
+42,signoff-1,all levels,flat timing at SS and FF in func,-0.542,-789.637,-0.100,,,231884,
