@@ -1,7 +1,8 @@
 signoff-1: the first make signoff to the end
 =============================================
 
-``make signoff SIGNOFF_ARGS=--record`` on commit ``614d248``, with the routed databases of run flow-2 (every build stamp was current, so nothing was rebuilt).
+``make signoff SIGNOFF_ARGS=--record`` on commit ``614d248``, with the routed databases of run flow-2 (every build stamp was current, so make rebuilt nothing).
+Two to three minutes into the run, an edit of flow/flow.mk (the new picture rule, whose file the GDS stage's key hashes) made a picture command stream the slice's and the front end's GDS again from the same final databases; the drc and lvs results of both match the slice's earlier trial and the front end's stopped run.
 It ran the three full ``signoff run``\ s side by side, the project's own checks beside them, then ``signoff run --early`` on each placed database, then flat timing.
 By their last checks' times the full runs took about 32 minutes (slice) and 37 minutes (front end); the top's was ended by the kernel, below.
 Afterwards, on commit ``40f9826`` and later, flat timing was run again with a corrected check, the top's drc and lvs were run again alone, and the structure check once more with the allowed unread inputs.
@@ -65,9 +66,13 @@ The top's drc
 Sign-off's drc on the top cut the GDS into windows and ran the deck on them; its own process grew to about 45 GB and the kernel's out-of-memory killer ended it, once in make signoff beside the other runs and once alone (``--only drc,lvs``, 44.9 GB resident when it was killed, on a 47 GB machine).
 Sign-off's lvs, run alone (``--only lvs``), was ended the same way at 43.6 GB.
 The top therefore has no sign-off drc, lvs or record; both are ``tool:`` rows in signoff/pending.
-``scripts/top_drc.sh`` stands in: the platform's KLayout deck over the whole top GDS, failing on any marker.
+``scripts/top_drc.sh`` stands in, the platform's KLayout deck with any marker a failure. Three tries shaped it:
 
-The stand-in's first run, on commit ``2ec3338``'s script, is reported below once it has finished.
+- Over the whole top GDS, in the deck's own deep mode, it had not passed the well rules after 40 minutes; stopped.
+- Over a copy with the partitions' cells emptied (each partition has its own sign-off drc), it spent over 20 minutes on one active-layer rule; stopped.
+- The cells' front-end layers (GDS layers 1 to 17), which come only from the kit's cells, are now left out of the copy too, and a run-time copy of the deck drops its deep mode and uses 50 um tiles, so that its 8 threads share the work. This run passed the front-end sections in about 20 minutes, at up to a minute for each rule on empty layers, and had not finished when this was written.
+
+So the top has no drc result yet; the stand-in's weaknesses (no front-end rules, no rule between a top shape and a partition's, markers on a tile border counted twice, no rule set aside as sign-off sets stock rules aside) are written in the script.
 
 Structure
 ---------

@@ -67,7 +67,7 @@ Open (each with its figure in signoff/pending or runs/):
 - Hold: the top's completion logic at FF (-0.100 ns), with no hold repair after the tree; broadcast inputs and the SRAM write enable in the slice.
 - Shift-mode constraints: the clk-to-hclk maximum delay also binds tester ports, so `scan_en` into the hclk count crossing misses by 3.2 ns; the top's hclk scan chain ends at `scan_out[11]`, which sign-off times on clk (crossings).
 - Routing: global-route overflow and thousands of detailed-routing violations in both partitions after the capped rounds; their GDS have DRC markers and 373 (slice) and 76 (front end) traced shorts.
-- The top's drc and lvs under sign-off: both are ended by the out-of-memory killer at 44 to 45 GB on this 47 GB machine (`tool:` rows in signoff/pending). For drc, `scripts/top_drc.sh`, the platform's KLayout deck over the whole top GDS, stands in (runs/signoff-1.rst); nothing stands in for the top's lvs yet, beyond each partition's own lvs.
+- The top's drc and lvs under sign-off: both are ended by the out-of-memory killer at 44 to 45 GB on this 47 GB machine (`tool:` rows in signoff/pending). For drc, `scripts/top_drc.sh` stands in: the platform's KLayout deck over the top's own back-end shapes, with the partitions emptied and the cells' front-end layers left out. Its first complete run had not finished at this commit (runs/signoff-1.rst), so the top has no drc result yet. Nothing stands in for the top's lvs yet, beyond each partition's own lvs.
 - Slew at every level with no repair after global routing; 2,614 top ports meet partition pins with no buffer between.
 - Static IR drop in the slice (6.6%).
 - Mutants at the partitions' own levels: slice 24 of 30, front end 18 of 30.
@@ -89,7 +89,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 | `make model` | Both Murphi models and their broken variants (outside CI, about 20 minutes). |
 | `make -f flow/flow.mk LEVEL-STAGE` | One stage of the flow, for LEVEL `lsu_slice`, `lsu_frontend` or `tarland_lsu` and STAGE `synth`, `floorplan`, `macros`, `pins`, `pdn`, `global`, `place`, `cts`, `early` (views after the tree, for the top), `groute`, `droute`, `final`, `gds` or `views`. A stage runs again only when its inputs' content changes. Each level has a fixed thread count (8 for the slice, 4 for the front end and the top), which is part of a stage's key, since results depend on it. |
 | `LEVEL=lsu_slice scripts/scan_shift.sh` | The scan shift simulation of one level (doc/verification.rst). |
-| `scripts/top_drc.sh` | The platform's KLayout deck over the whole top GDS, failing on any marker: it stands in for sign-off's drc at the top, which the out-of-memory killer ends. |
+| `scripts/top_drc.sh` | The platform's KLayout deck over the top's own back-end shapes (partitions emptied, front-end layers left out), failing on any marker: it stands in for sign-off's drc at the top, which the out-of-memory killer ends. It takes over an hour. |
 | `scripts/path_excerpts.sh base RUN` | The worst setup and hold paths of each level from the last full sign-off runs, into doc/reports. |
 
 `build/` holds every result and is not committed.
