@@ -7,7 +7,7 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 
 ![tarland_lsu after routing](doc/images/tarland_lsu_routed.png)
 
-*The routed top (run flow-2), signal metals M2 to M5 from its GDS: the four slices and the front end in the middle, each with its SRAMs and logic. Pictures of each routed partition are in doc/images (`lsu_slice_routed.png`, `lsu_frontend_routed.png`), drawn by `make -f flow/flow.mk LEVEL-routed-image`.*
+*The routed top (run flow-2), signal metals M2 to M5 from its GDS: the four slices and the front end in the middle, each with its SRAMs and logic. Pictures of each routed partition are in doc/images (`lsu_slice_routed.png`, `lsu_frontend_routed.png`), drawn by `make -f flow/flow.mk LEVEL-routed-image` (for the top with `UNCONSTRAINED_ENDPOINTS_tarland_lsu=report`, as `make flow` sets it; without it the top's stage keys change and its global placement runs again).*
 
 ## Status
 
