@@ -1,6 +1,7 @@
 # Routed layout picture
-# Draws a level's final GDS with the platform's layer colours: the
-# routing layers and the SRAMs' outlines, over the whole die.
+# Draws a level's final GDS over the whole die: the drawn metal layers
+# named in SHOWN_LAYERS, one strong colour a metal, on the platform's
+# layer table.
 
 import os
 import pya
