@@ -28,7 +28,7 @@
     "inc": [],
     "data": [],
     "seconds": 15,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=ecc_bits", "+test=fifo", "+test=carries", "+test=entries", "+test=credits", "+test=skid"]
   },
   "spec": "doc/integration.rst",
   "model": "tb/lsu_ref_pkg.sv",

@@ -92,7 +92,8 @@ The last column gives the findings of the design review that each run covers, nu
 Findings 8 to 12 concern pins, routing and floorplan and are covered by the flow's checks, not by the testbench.
 
 Six more runs are aimed at the partitions' own logic, where the mutant checks of the slice and the front end found faults that the runs above did not reach.
-Sign-off runs them as an extra bench (``[[extra_bench]]`` in each level's configuration), which the mutant and coverage checks count but a release does not.
+They are part of each partition's own bench (``designs/lsu_slice.json`` and ``designs/lsu_frontend.json``), so a release counts them there.
+The top level's bench already has eleven runs of the twelve that sign-off allows, so the top runs them as an extra bench (``[[extra_bench]]`` in its configuration), which the mutant and coverage checks count but a release does not.
 
 .. list-table::
    :header-rows: 1

@@ -23,33 +23,6 @@ sdc = ["flow/sdc/lsu_frontend.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/lsu_frontend.shift.sdc"]
 
-# Runs aimed at the partitions' own logic, beside the design's bench: SEC-DED
-# codewords on every entry and bank, slice FIFO fill, lane adder carries,
-# store entries, credits and tags, and the input buffer
-[[extra_bench]]
-top = "tb_tarland_lsu"
-files = [
-  "rtl/tarland_lsu.v",
-  "rtl/lsu_top_*.v",
-  "rtl/lsu_slice*.v",
-  "rtl/lsu_secded_*.v",
-  "rtl/lsu_sram_64x256.v",
-  "rtl/lsu_reset_sync.v",
-  "rtl/lsu_sync.v",
-  "tb/lsu_sram_fault_pkg.sv",
-  "tb/lsu_ref_pkg.sv",
-  "tb/lsu_bench_pkg.sv",
-  "tb/tb_tarland_lsu.sv",
-]
-plusargs = [
-  "+test=ecc_bits",
-  "+test=fifo",
-  "+test=carries",
-  "+test=entries",
-  "+test=credits",
-  "+test=skid",
-]
-
 # Scan is stitched after placement: the RTL has the scan ports, with the outputs tied low.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
