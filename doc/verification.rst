@@ -213,20 +213,20 @@ Equivalence proofs of reworked modules
 --------------------------------------
 
 Two modules were rebuilt after the RTL freeze to take a same-cycle decision out of their clock-gate enables, and each is proved equal at its ports to its frozen version.
-The scripts read the frozen module from commit ``0803a57`` with ``git show`` at run time, rename it, and run a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low.
+``formal/equiv.sh UNIT`` reads the frozen module from commit ``0803a57`` with ``git show`` at run time, renames it, and runs a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low.
 
 .. list-table::
    :header-rows: 1
 
-   * - Script
+   * - Command
      - Module
      - Compared after the first reset
      - Time on one core
-   * - ``formal/slice_fifo_equiv.sh``
+   * - ``formal/equiv.sh slice_fifo``
      - ``lsu_slice_fifo``
      - ``head_valid``, ``credit`` and ``next_lanes`` in every cycle, the head fields while ``head_valid`` is high
      - about 20 minutes
-   * - ``formal/frontend_skid_equiv.sh``
+   * - ``formal/equiv.sh frontend_skid``
      - ``lsu_frontend_skid``
      - every output, the head data from the first head after each reset
      - about 15 minutes
@@ -235,6 +235,7 @@ The FIFO's environment pops only a valid head and never sends a broadcast to a f
 The FIFO's copies of its read pointers are held equal by an invariant of the proof.
 An undecided proof is a failure.
 ``--break`` runs the proof on a copy with one term changed, so that you can see it fail, and ``--git DIR`` names the repository that holds the frozen commit.
+``formal/equiv.sh all`` runs both proofs in turn, each in its own folder under ``--out DIR`` (by default ``build/formal/UNIT``), and fails if either fails.
 Neither proof covers the head fields of an empty FIFO or buffer, which no reader uses.
 
 Cell breakdown

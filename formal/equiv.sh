@@ -1,0 +1,159 @@
+#!/usr/bin/env bash
+# Equivalence against the frozen RTL
+set -u
+cd "$(dirname "$0")/.."
+
+frozen_commit=0803a57
+units="slice_fifo frontend_skid"
+
+# Look up a unit
+# The --break edit inverts one term of the current module, so the proof must fail on that copy.
+# An empty task list runs the .sby file as a whole.
+select_unit() {
+  case $1 in
+    slice_fifo)
+      rtl=rtl/lsu_slice_fifo.v
+      module=lsu_slice_fifo
+      break_edit="s/next_lanes = (count > 3'd1) ?/next_lanes = !(count > 3'd1) ?/"
+      break_grep="next_lanes = !(count > 3'd1) ?"
+      sby_file=formal/slice_fifo_equiv.sby
+      tasks="prove cover"
+      ;;
+    frontend_skid)
+      rtl=rtl/lsu_frontend_skid.v
+      module=lsu_frontend_skid
+      break_edit='s/(advance & (tail_valid | accept))/(advance \& (tail_valid \& accept))/'
+      break_grep="(advance & (tail_valid & accept))"
+      sby_file=formal/frontend_skid_equiv.sby
+      tasks=""
+      ;;
+    *)
+      return 1
+      ;;
+  esac
+}
+
+usage() {
+  echo "usage: formal/equiv.sh {slice_fifo|frontend_skid|all} [--out DIR] [--git DIR] [--break]"
+}
+
+fail() {
+  echo "equiv: ${unit}: FAIL: $*"
+  exit 1
+}
+
+# Prove one unit, in a subshell so that fail ends only this unit
+prove_unit() (
+  unit=$1
+  out=$2
+  select_unit "${unit}"
+  job=$(basename "${sby_file}" .sby)
+
+  mkdir -p "${out}/src" || fail "cannot create ${out}/src"
+  rm -rf "${out}"/src/* "${out}/prove" "${out}/cover"
+  echo "equiv: ${unit}: output in ${out}"
+
+  # Fetch the frozen module under its own name
+  frozen="${out}/src/${module}_frozen.v"
+  git -C "${repository}" show "${frozen_commit}:${rtl}" > "${out}/src/frozen.v" 2> "${out}/src/git.log" \
+    || fail "cannot read ${rtl} at ${frozen_commit} from ${repository}: $(head -1 "${out}/src/git.log")"
+  sed "s/^module ${module} (/module ${module}_frozen (/" "${out}/src/frozen.v" > "${frozen}"
+  [ "$(grep -c "^module ${module}_frozen (" "${frozen}")" -eq 1 ] || fail "module ${module} not found at ${frozen_commit}"
+  echo "equiv: ${unit}: frozen ${module} from ${frozen_commit}"
+
+  # Copy the current module, with one term inverted on request
+  candidate="${out}/src/${module}.v"
+  if [ ${break_copy} -eq 1 ]; then
+    sed "${break_edit}" "${rtl}" > "${candidate}" || fail "cannot edit ${rtl}"
+    grep -qF "${break_grep}" "${candidate}" && ! cmp -s "${rtl}" "${candidate}" \
+      || fail "--break edit did not apply to ${rtl}"
+    echo "equiv: ${unit}: --break, copy of ${rtl} has ${break_grep}"
+  else
+    cp "${rtl}" "${candidate}" || fail "missing ${rtl}"
+  fi
+
+  # Stage the clock gate wrapper and the miter
+  cp rtl/lsu_clock_gate.v "${out}/src/" || fail "missing rtl/lsu_clock_gate.v"
+  cp "${sby_file}" "${out}/" || fail "missing ${sby_file}"
+
+  # Run each task, or the whole file when it has no tasks
+  for task in ${tasks:-prove}; do
+    echo "equiv: ${unit}: running ${task}"
+    (cd "${out}" && timeout 3600 sby -f -d "${task}" "${job}.sby" ${tasks:+"${task}"}) > "${out}/${task}.log" 2>&1
+    status=$?
+    grep -E 'summary|DONE|Assert failed' "${out}/${task}.log" | tail -15 | sed "s/^/equiv: ${unit}:     /"
+
+    [ ${status} -ne 124 ] || fail "${task} timed out after 3600 s (${out}/${task}.log)"
+    [ -f "${out}/${task}/status" ] || fail "${task} wrote no status (${out}/${task}.log)"
+    verdict=$(awk 'NR == 1 { print $1 }' "${out}/${task}/status")
+    [ "${verdict}" = "PASS" ] || fail "${task} ended with ${verdict:-an empty status} (${out}/${task}.log)"
+    [ ${status} -eq 0 ] || fail "${task} exited with status ${status} (${out}/${task}.log)"
+  done
+
+  echo "equiv: ${unit}: PASS"
+)
+
+# Read the unit and the options
+[ $# -ge 1 ] || { usage >&2; exit 2; }
+case $1 in
+  -h|--help)
+    usage
+    exit 0
+    ;;
+esac
+unit=$1
+shift
+if [ "${unit}" != all ] && ! select_unit "${unit}"; then
+  usage >&2
+  echo "equiv: ${unit}: FAIL: unknown unit"
+  exit 2
+fi
+
+out=
+repository=.
+break_copy=0
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --out)
+      [ $# -ge 2 ] || { usage >&2; exit 2; }
+      out=$2
+      shift 2
+      ;;
+    --git)
+      [ $# -ge 2 ] || { usage >&2; exit 2; }
+      repository=$2
+      shift 2
+      ;;
+    --break)
+      break_copy=1
+      shift
+      ;;
+    -h|--help)
+      usage
+      exit 0
+      ;;
+    *)
+      usage >&2
+      exit 2
+      ;;
+  esac
+done
+
+# Check the tools
+for tool in git sby yosys yosys-smtbmc yices-smt2 timeout; do
+  command -v "${tool}" > /dev/null 2>&1 || fail "missing tool: ${tool}"
+done
+
+# Prove one unit, or each in turn under its own folder
+if [ "${unit}" != all ]; then
+  prove_unit "${unit}" "${out:-build/formal/${unit}}"
+  exit
+fi
+
+failed=
+for each in ${units}; do
+  prove_unit "${each}" "${out:-build/formal}/${each}" || failed="${failed} ${each}"
+done
+[ -z "${failed}" ] || fail "failed:${failed}"
+echo "equiv: all: PASS"
