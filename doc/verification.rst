@@ -225,11 +225,11 @@ Two modules were rebuilt after the RTL freeze to take a same-cycle decision out 
    * - ``formal/equiv.sh slice_fifo``
      - ``lsu_slice_fifo``
      - ``head_valid``, ``credit`` and ``next_lanes`` in every cycle, the head fields while ``head_valid`` is high
-     - about 20 minutes
+     - about 7.5 minutes
    * - ``formal/equiv.sh frontend_skid``
      - ``lsu_frontend_skid``
      - every output, the head data from the first head after each reset
-     - about 15 minutes
+     - about 7.5 minutes
 
 The FIFO's environment pops only a valid head and never sends a broadcast to a full FIFO that does not pop, and a cover task must reach a full FIFO that pops and takes a broadcast in the same cycle.
 The FIFO's copies of its read pointers are held equal by an invariant of the proof.
