@@ -47,14 +47,14 @@ SCRIPTS_pins := pins.tcl load.tcl plan.tcl
 SCRIPTS_pdn := pdn.tcl check_supply.tcl load.tcl plan.tcl
 SCRIPTS_global := global_place.tcl scan_stitch.tcl constraints.tcl load.tcl plan.tcl
 SCRIPTS_place := place.tcl load.tcl plan.tcl
-SCRIPTS_cts := cts.tcl clone_gates.tcl load.tcl plan.tcl
+SCRIPTS_cts := cts.tcl clock_hang.tcl clone_gates.tcl load.tcl plan.tcl
 # The top hangs its partitions on the tree by arrival, in a script of its own
 CTS_SCRIPT_lsu_slice := cts.tcl
 CTS_SCRIPT_lsu_frontend := cts.tcl
 CTS_SCRIPT_tarland_lsu := cts_top.tcl
 SCRIPTS_cts_lsu_slice := $(SCRIPTS_cts)
 SCRIPTS_cts_lsu_frontend := $(SCRIPTS_cts)
-SCRIPTS_cts_tarland_lsu := cts_top.tcl clone_gates.tcl load.tcl plan.tcl
+SCRIPTS_cts_tarland_lsu := cts_top.tcl clock_hang.tcl clone_gates.tcl load.tcl plan.tcl
 SCRIPTS_groute := global_route.tcl load.tcl plan.tcl
 SCRIPTS_droute := detail_route.tcl load.tcl
 SCRIPTS_final := final.tcl load.tcl

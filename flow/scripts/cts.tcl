@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/plan.tcl
+source $::env(FLOW_SCRIPTS)/clock_hang.tcl
 
 read_db $build_dir/6_place.odb
 set block [ord::get_db_block]
@@ -43,53 +44,30 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
-# Record the registers on each SRAM's clock net
-set register_pins [dict create]
-foreach item $sram_clocks {
-  lassign $item inst net
-  if {[dict exists $register_pins [$net getName]]} {
-    continue
-  }
-  set pins [list]
-  foreach iterm [$net getITerms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master_name]} {
-      lappend pins [list [[$iterm getInst] getName] [$iterm getMTerm]]
-    }
-  }
-  dict set register_pins [$net getName] $pins
-}
-
 # Build the tree
 # Balance the buffer levels of gated and free branches, since chains and
 # enables run between them.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -balance_levels -repair_clock_nets
 
-# Hang each SRAM on the leaf net of its nearest register
-foreach item $sram_clocks {
-  lassign $item inst net
-  set pin_box [[$inst findITerm clk] getBBox]
-  set best ""
-  set best_distance 1e12
-  foreach entry [dict get $register_pins [$net getName]] {
-    lassign $entry name mterm
-    set register [$block findInst $name]
-    if {$register eq "NULL"} {
-      continue
-    }
-    lassign [$register getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $register
-    }
+# Hang each SRAM on a buffer of its own, a little ahead of the registers
+# A register leaf reached the SRAM's clock pin over 67 to 77 um, so the
+# SRAMs were clocked late and their inputs drew 6,154 hold buffers. The
+# target is the registers' mean less the lead set in clock_hang.tcl, from a tree net
+# within 60 um, since farther ones missed their estimates by 30 to 70 ps.
+if {[llength $sram_clocks] > 0} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [walk_tree clk] tree_nets registers
+  set register_mean [mean_arrival $registers]
+  puts [format "cts: mean clock arrival at %d registers %.0f ps" [llength $registers] $register_mean]
+  set items [list]
+  foreach item $sram_clocks {
+    lassign $item inst net
+    lappend items [list $inst clk [expr {$register_mean - $sram_clock_lead}]]
   }
-  if {$best eq ""} {
-    error "cts: no register left on the clock net of [$inst getName]"
-  }
-  set leaf [[$best findITerm CLK] getNet]
-  [$inst findITerm clk] connect $leaf
-  puts [format "cts: %s on %s, %.1f um from %s" [$inst getName] [$leaf getName] [expr {$best_distance / 1000.0}] [$best getName]]
+  hang_on_tree $items $tree_nets BUFx4_ASAP7_75t_L 20.0 8.0 60.0
 }
 
 # Legalize the tree buffers
@@ -110,7 +88,9 @@ puts [format "cts: WNS %.3f ns, hold %.3f ns before repair" [expr {[sta::time_st
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 50 -skip_last_gasp
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 optimize_mirroring
