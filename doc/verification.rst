@@ -212,7 +212,7 @@ The latency to the first bank request and the highest routing layer are judged b
 Equivalence proofs of reworked modules
 --------------------------------------
 
-Two modules were rebuilt after the RTL freeze to take a same-cycle decision out of their clock-gate enables, and each is proved equal at its ports to its frozen version.
+Three modules were rebuilt after the RTL freeze to take a same-cycle decision out of their clock-gate enables, and each is proved equal at its ports to its frozen version.
 ``formal/equiv.sh UNIT`` reads the frozen module from commit ``0803a57`` with ``git show`` at run time, renames it, and runs a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low.
 
 .. list-table::
@@ -230,13 +230,20 @@ Two modules were rebuilt after the RTL freeze to take a same-cycle decision out 
      - ``lsu_frontend_skid``
      - every output, the head data from the first head after each reset
      - about 7.5 minutes
+   * - ``formal/equiv.sh frontend_broadcast``
+     - ``lsu_frontend_broadcast``
+     - ``valid`` in every cycle, the broadcast fields while ``valid`` is high
+     - about 2 seconds
 
 The FIFO's environment pops only a valid head and never sends a broadcast to a full FIFO that does not pop, and a cover task must reach a full FIFO that pops and takes a broadcast in the same cycle.
 The FIFO's copies of its read pointers are held equal by an invariant of the proof.
+The broadcast register takes its fields whenever ``capture`` is asserted, and its environment requires ``load`` to imply ``capture`` in every cycle.
+The assumption holds because the front end drives ``capture`` from ``head_valid`` and ``load`` from ``advance``, which contains ``head_valid``.
+A cover task must reach a load that follows a cycle with ``capture`` asserted and ``load`` low.
 An undecided proof is a failure.
 ``--break`` runs the proof on a copy with one term changed, so that you can see it fail, and ``--git DIR`` names the repository that holds the frozen commit.
-``formal/equiv.sh all`` runs both proofs in turn, each in its own folder under ``--out DIR`` (by default ``build/formal/UNIT``), and fails if either fails.
-Neither proof covers the head fields of an empty FIFO or buffer, which no reader uses.
+``formal/equiv.sh all`` runs the three proofs in turn, each in its own folder under ``--out DIR`` (by default ``build/formal/UNIT``), and fails if any of them fails.
+No proof covers the head fields of an empty FIFO or buffer, or the broadcast fields while ``valid`` is low, which no reader uses.
 
 Cell breakdown
 --------------

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 frozen_commit=0803a57
-units="slice_fifo frontend_skid"
+units="slice_fifo frontend_skid frontend_broadcast"
 
 # Look up a unit
 # The --break edit inverts one term of the current module, so the proof must fail on that copy.
@@ -27,6 +27,14 @@ select_unit() {
       sby_file=formal/frontend_skid_equiv.sby
       tasks=""
       ;;
+    frontend_broadcast)
+      rtl=rtl/lsu_frontend_broadcast.v
+      module=lsu_frontend_broadcast
+      break_edit="s/\.enable(capture)/.enable(!capture)/"
+      break_grep=".enable(!capture)"
+      sby_file=formal/frontend_broadcast_equiv.sby
+      tasks="prove cover"
+      ;;
     *)
       return 1
       ;;
@@ -34,7 +42,7 @@ select_unit() {
 }
 
 usage() {
-  echo "usage: formal/equiv.sh {slice_fifo|frontend_skid|all} [--out DIR] [--git DIR] [--break]"
+  echo "usage: formal/equiv.sh {slice_fifo|frontend_skid|frontend_broadcast|all} [--out DIR] [--git DIR] [--break]"
 }
 
 fail() {

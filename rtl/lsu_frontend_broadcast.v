@@ -5,6 +5,7 @@ module lsu_frontend_broadcast (
   input  wire         rst_n,
   input  wire         scan_en,
   input  wire         load,
+  input  wire         capture,
   input  wire [5:0]   load_warp,
   input  wire         load_write,
   input  wire [1:0]   load_entry,
@@ -26,11 +27,14 @@ module lsu_frontend_broadcast (
   output reg  [351:0] lane_row
 );
 
+  // Take the fields in every cycle with a candidate, and mark them valid only on a load
+  // The load decision arrives late in the cycle, too late for a gate enable. The slices read the
+  // fields only while valid is high.
   wire field_clk;
 
   lsu_clock_gate u_field_gate (
     .clk(clk),
-    .enable(load),
+    .enable(capture),
     .test_enable(scan_en),
     .gated_clk(field_clk)
   );
