@@ -38,7 +38,24 @@ if {$level eq "tarland_lsu"} {
   set lef_width(lsu_slice) [expr {[[[ord::get_db] findMaster lsu_slice] getWidth] / double($dbu)}]
   set lef_width(lsu_frontend) [expr {[[[ord::get_db] findMaster lsu_frontend] getWidth] / double($dbu)}]
   set channel [expr {ceil(($channel_width + $block_offset) / $block_grid) * $block_grid - $block_offset}]
-  set west [expr {max($west_region, $cell_area / $utilization($level) / $outline_height)}]
+
+  # Size the west region for the scan flops that the swap below puts in
+  # Sized on the plain flops, the region held the top's logic at 67% of
+  # its area against the placer's 60%, and global placement diverged
+  # (GPL-0305).
+  set scan_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^DFF([HL])QNx\d+_ASAP7_75t_(\w+)$} [$master getName] -> edge flavour]} {
+      set master [[ord::get_db] findMaster "SDF${edge}x1_ASAP7_75t_$flavour"]
+    }
+    set scan_area [expr {$scan_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  puts [format "floorplan: %.1f um2 of cells with scan flops" $scan_area]
+  set west [expr {max($west_region, $scan_area / $utilization($level) / $outline_height)}]
   set west [expr {ceil($west / $block_grid) * $block_grid}]
   puts [format "floorplan: west region %.3f um" $west]
   set width [expr {$west + 4 * $lef_width(lsu_slice) + $lef_width(lsu_frontend) + 4 * $channel + $east_region}]

@@ -45,9 +45,13 @@ foreach inst [$block getInsts] {
 # Place globally, timing driven
 # Routability-driven placement raised the slice's overflow by 60% and
 # needed twice the SLVT swaps for a similar slack, so it stays off.
+# At the top, the repairs that timing-driven placement keeps grew the
+# cells by 30% in run flow-3, more than the west region holds, so the top
+# keeps none of them and its placement stage repairs instead.
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+set keep_resize [expr {$level eq "tarland_lsu" ? 0.0 : 1.0}]
 puts "global: placing at density $density"
-global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+global_placement -timing_driven -keep_resize_below_overflow $keep_resize -density $density -pad_left 1 -pad_right 1
 
 # Move cells out of the SRAM halos
 # Global placement spreads cells by bin density, so some end partly over
