@@ -19,8 +19,8 @@ Outline
      - Base
      - Revision B
    * - Outline
-     - 865.458 x 108.84 um (7.95:1)
-     - 865.458 x 97.956 um
+     - 868.914 x 108.84 um (7.98:1)
+     - 868.914 x 97.956 um
    * - South strip
      - 12.096 um
      - 12.096 um
@@ -31,8 +31,8 @@ Outline
      - 2.424 um, eight rows
      - 4.5 um
    * - West region
-     - 31.536 um
-     - 31.536 um
+     - 35.424 um
+     - 35.424 um
    * - East region
      - 12.042 um
      - 12.042 um
@@ -43,7 +43,7 @@ Outline
 The partition height follows from the SRAMs.
 They sit flush with the north edge, and their lower edge must land on the 2.16 um grid that the 0.27 um rows and the 0.048 um M4 tracks share, so that their M4 pins lie on tracks.
 The requirement asks for an outline of about 8:1, and the partition widths follow from the starting utilizations, so the height is the one on that grid that brings the outline nearest 8:1.
-At the RTL of the last run that is 94.32 um (7.95:1); 92.16 um gives 8.3:1 and 96.48 um leaves the slice's width to its SRAMs, at 38.1% utilization.
+At the RTL of the last run that is 94.32 um (7.98:1); 92.16 um gives 8.3:1 and 96.48 um leaves the slice's width to its SRAMs, at 38.1% utilization.
 The outline is the strip, the partition row and a north margin of eight full rows for the collector's input buffers.
 Revision B removes 10% of the outline's height from the north, and the partition height becomes the next lower value on the same grid.
 
@@ -80,19 +80,20 @@ The rows start 0.54 um above the south edge, because pdngen drops every via of a
      - 169.992
      - 166
    * - ``lsu_frontend``
-     - 35,813
-     - 4,557.6
+     - 35,583
+     - 4,523.4
      - 0
-     - 48.0%
-     - 101.304
+     - 47.8%
+     - 100.872
      - 75
 
 The front end's width must also carry the collector's 1,147 signal pins on its north edge.
 On M3 and M5, each at every fourth track, they need 98.4 um, less than the area gives.
 The front end's area includes 1,879 gates that drive nothing, which keep attributes hold through synthesis; the global stage removes them (``runs/outline-1.rst``), so its placed utilization is lower than its start.
-The west region is sized for the top's own logic at 50% of its area over the outline height.
+The west region is sized for the top's own logic at 50% of its area over the outline height, with each flop counted at its scan flop's area (1,906.5 um2 against 1,703.3 um2 synthesized).
+Sized on the plain flops it was 31.536 um, the swapped logic filled 67% of it against global placement's 60% target, and global placement diverged (``GPL-0305``, run flow-4).
 The east region holds only the line-request stage and keeps 12 um.
-These counts come from the RTL of run flow-3, and the first synthesis of each level is in ``runs/synth-1.rst``.
+These counts come from the RTL of run flow-4, and the first synthesis of each level is in ``runs/synth-1.rst``.
 
 Slice
 -----
@@ -280,7 +281,7 @@ Sign-off analyses the static IR drop (2% in a partition, 1% at the top, 3 mW per
 Placement
 ---------
 
-The partitions' figures come from run flow-3, with scan, at this outline; the top has no placement at it yet, because its global placement diverged (``runs/flow-3.rst``).
+The figures come from run flow-4, with scan, at this outline.
 
 .. list-table::
    :header-rows: 1
@@ -296,15 +297,22 @@ The partitions' figures come from run flow-3, with scan, at this outline; the to
      - -29.602
      - 33,336
      - 6,360
-     - flow-3
+     - flow-4
    * - ``lsu_frontend``
-     - -0.003
-     - -0.003
-     - 31,776
+     - -0.000
+     - -0.000
+     - 31,492
      - 0
-     - flow-3
+     - flow-4
+   * - ``tarland_lsu``
+     - -0.251
+     - -0.508
+     - 17,908
+     - 15,905
+     - flow-4
 
 The slice misses the -0.055 ns placement target on the FIFO's read multiplexer into the serializer's loop, and its overflow lies over the two inner SRAMs and in the column of the southern band below them (see Track budget).
+The top misses it on scan inputs to slice 3, where one input buffer drives the whole wire, and most of its overflow is on M6, where its routes cross the partitions.
 The pictures ``doc/images/<level>_placed.png`` and ``doc/images/<level>_congestion.png`` show each placed partition and its global-route overflow.
 
 Running the stages
@@ -339,10 +347,42 @@ With copies the loss was 110 ps in the front end and 150 ps in the slice, and th
 The tree balances buffer levels between gated and free branches (``-balance_levels``, which this OpenROAD reports as obsolete, CTS-0132).
 The tree builder puts every clock gate's clock pin on the tree it keeps for macros ("clock net clk for macros has 128 sinks" in the slice, 136 in the front end, CTS-0011) and the registers on a second tree, and balances the two coarsely; that is where the gates' early clock comes from.
 
-The SRAMs' clock pins are taken off the clock net before the tree and put back after it on the leaf net of the nearest register that shared their net.
-The tree builder would otherwise give them a macro tree of their own, clocked well before the registers.
+The SRAMs' clock pins are taken off the clock net before the tree, because the tree builder would give them a macro tree of their own, clocked well before the registers.
+After the tree each SRAM gets a BUFx4 of its own beside its clock pin, hung on the tree net within 60 um whose arrival puts the SRAM 30 ps ahead of the registers' mean (``flow/scripts/clock_hang.tcl``, which also serves the top).
+The SRAMs' inputs need 50 ps of hold at every corner, and at placement with ideal clocks their write data had 178 ps of setup slack at SS and a worst hold of -4 ps at FF, so a small lead serves hold and costs little setup.
+Hung instead on the nearest register's leaf net, 67 to 77 um from their clock pins, the SRAMs were clocked late, and hold repair put 6,154 buffers on their inputs in run flow-3.
 
 After the tree the stage reads the SDC again, so that port delays count from the mean clock arrival at the registers, and repairs setup on the worst path and then hold at both corners with a 5 ps margin.
+Hold repair may use the delay cells HB1xp67 to HB4xp67, which the platform bars with every cell of less than unit drive: the front end's collector inputs each need 20 to 40 ps at FF, which one HB4xp67 gives where two or three BUFx2 did before.
+
+``scripts/clock_report.tcl`` reports the clock latency of each class of register at one corner (``VIEW_CORNER``), and lists every register in a CSV file beside the report:
+
+.. code-block:: sh
+
+   LEVEL=lsu_slice BUILD_DIR=build/lsu_slice/base FLOW_SCRIPTS=flow/scripts SDC_FILE=flow/sdc/lsu_slice.sdc \
+     VIEW_CORNER=slow OUT=clock_slow.txt openroad -no_init -exit scripts/clock_report.tcl
+
+Port registers are those that a timed path joins to a port; the port budgets count from the mean of all registers, and the specification allows port registers 5% of the period (56 ps) from it.
+The table gives the latency at SS of run flow-4's trees, as the midpoint of the early and late arrival of the rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers: min / mean / max (ps)
+     - Port registers: worst offset from the mean (ps)
+     - SRAMs (ps)
+   * - ``lsu_slice``
+     - 307.1 / 352.4 / 387.7
+     - -45.3
+     - 303.2 to 363.0, against a target of 322
+   * - ``lsu_frontend``
+     - 239.1 / 257.5 / 290.8
+     - 33.3
+     - none
+
+The slice's SRAMs came 11 to 49 ps from their target, because the hang then searched tree nets up to 300 um away; it now keeps to 60 um.
+The partitions' insertion delay is what the top allows for when it hangs each partition (below), so the partitions' trees need no latency target of their own beyond a small spread.
 
 The top has a tree script of its own, ``flow/scripts/cts_top.tcl``.
 With the partitions' clock pins on the clock net, the tree builder put them and the 64 clock gates on one macro tree, and the top's registers were clocked between 0.97 and 1.37 ns (hold -0.335 ns before repair).
