@@ -103,3 +103,39 @@ Placement that keeps no repairs lost 0.38 ns for 9% less overflow.
 
 ``scripts/track_budget.tcl`` on the committed placement puts the horizontal demand over the inner SRAMs at 148% and 155% of supply (the broadcast 14.2 and 15.8 mm, the write word 8.3 mm), and in the column below them at 86% and 89%.
 After the tree the largest layer overflow is M5's (2,109), in the columns of the southern band's M5 straps, where the grid's via stacks to the rails also block M3 and M4.
+
+Top
+---
+
+The top's global placement diverged (``GPL-0305``) as in run flow-3, and then in three more variants: with timing-driven placement keeping none of its repairs, by wirelength alone, and from a start with every cell inside the west region.
+In every variant the overflow stayed near 0.3 for two thousand iterations while the density penalty grew without bound::
+
+    [INFO GPL-0018] Movable instances area:       2308.134 um^2
+     2230 |   0.3676 |  4.916695e+06 |   -0.24% |  1.33e+25 |
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+Stopped at an overflow of 0.4, it had left the completion table's 312 flops and 203 of its gates over the partitions.
+The west region had been sized from the synthesized area (1,703.3 um2 at 50%, 31.536 um), but the scan swap grows the flops, and the swapped logic filled 67% of the region against the placer's 60% target.
+Sized with each flop at its scan flop's area (1,906.5 um2), the region is 35.424 um, and the top placed (commit ``b1adda9``), in a copy of the project, on partitions built there by the same scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Cells
+     - Cell area (um2)
+     - Overflow after 5 rounds
+   * - ``tarland_lsu``
+     - -0.251
+     - -0.508
+     - -0.030
+     - 17,908
+     - 2,809.5
+     - 15,905
+
+The worst path is ``scan_in[7]`` to slice 3, where one input buffer drives the whole wire, with 3.3 ns of slew; the placement stage's repair did not split it.
+The overflow is mostly on M6 (13,531), on top-level routes over the partitions, where the router has no capacity below M7.
+The top's tree stage then stopped in legalization after hold repair (``DPL-0036``, 692 cells without a site, most of them the collector's input buffers and their hold cells in the eight rows of the north margin), so the top has no tree at this outline.

@@ -55,3 +55,16 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 54,flow-3,lsu_slice,placement (read-pointer copies trial),-0.151,-39.843,-0.004,8390,,33616,5260.6
 55,flow-3,lsu_slice,global route (before repair; second pass),-0.418,-109.027,-0.067,10644,,,
 56,flow-3,tarland_lsu,global placement (diverged: GPL-0305),,,,,,,
+57,flow-4,lsu_slice,placement,-0.125,-29.602,-0.004,6360,,33336,5262.1
+58,flow-4,lsu_frontend,placement (RTL 97c7a6f),-0.000,-0.000,-0.001,0,,31492,4659.4
+59,flow-4,lsu_slice,clock tree (SRAMs hung within 60 um),-0.180,-44.031,0.004,,,,
+60,flow-4,lsu_frontend,clock tree (HB hold cells),-0.018,-0.133,0.001,,,,
+61,flow-4,lsu_slice,global route (before repair),-0.538,-101.661,-0.128,6645,,,
+62,flow-4,lsu_frontend,global route (before repair),-0.039,-0.603,-0.002,0,,,
+63,flow-4,lsu_frontend,detailed route (4 capped rounds; extracted),-0.036,-0.656,-0.003,,48,,
+64,flow-4,lsu_slice,placement (rows held in the serializer trial),-0.067,-17.249,-0.006,10952,,36021,5445.1
+65,flow-4,lsu_slice,placement (one compare per lane trial),-0.208,-52.253,-0.005,24295,,33228,5147.6
+66,flow-4,lsu_slice,placement (middle at 50% density trial),-0.241,-59.948,-0.005,11075,,33425,5233.7
+67,flow-4,lsu_slice,placement (no kept repairs trial),-0.508,-120.582,0.000,5806,,30379,5060.5
+68,flow-4,tarland_lsu,placement (west region 35.424 um),-0.251,-0.508,-0.030,15905,,17908,2809.5
+69,flow-4,tarland_lsu,clock tree (stopped: DPL-0036),,,,,,,
