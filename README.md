@@ -12,76 +12,65 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 ## Status
 
 The design is **not signed off**.
-The last full sign-off is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures are below.
-Since then the RTL, the outline, the flow and the top's constraints have changed to remove the causes that signoff-1 showed, and run flow-3 has taken the partitions through the clock tree and global routing with them (runs/flow-3.rst).
-Neither partition met the gate for detailed routing (no global-route overflow, placed slack within 5% of the period), so nothing of this commit has been routed in detail, extracted or signed off yet.
+The last full sign-off is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures are in the table below where no later run measured them.
+Run flow-4 (runs/flow-4.rst) rebuilt every level on the current scripts: the front end is routed in detail, the slice stops short of the gate for detailed routing, and the top is placed but has no clock tree.
 
-What changed since signoff-1:
+What changed in run flow-4:
 
-- **RTL** (reports in doc/reports): the slice FIFO and the front end's input buffer write fixed slots by a registered pointer, so the serializer's pop and the coalescer's advance no longer reach a clock-gate enable; each is proved equal at its ports to its frozen version (`formal/`). The core reset passes a third register stage, one copy per consumer; the 32-cycle minimum reset covers the new depth exactly.
-- **Outline**: 865.458 x 108.84 um (7.95:1), with a 94.32 um partition row and eight rows above it for the collector's port buffers (doc/floorplan.rst, runs/outline-1.rst).
-- **Flow**: cells are moved out of the SRAM halos after global placement (the keep-out now holds there), logic that drives nothing is removed, every top port is buffered, and M6 in a partition is derated 5% for global routing, since it carries only the broadcast's straight wires over the SRAMs.
-- **Constraints**: chain 11's scan ports are timed on `hclk` and the clk-hclk bound names only the crossing registers; on the flow-2 top, shift setup went from -3.234 to +0.939 ns and sign-off's crossings items all pass.
-- **Bench**: six runs aimed at the partitions' survivors; the slice catches 28 of 30 mutants and the front end 30 of 30 (runs/mutants-1.rst).
-- **Locked limits**: the `hresetn` port budget and the die-area goals are in; sign-off's sdc check holds `hresetn`, and the top's goals pass on the flow-2 databases.
+- **Clock plan**: each SRAM is clocked from a buffer of its own, 30 ps ahead of the registers' mean, and hold repair may use the HB delay cells. The slice's hold buffers fell from 6,154 to 1,267 and its slack after the tree from -0.337 to -0.180 ns; the front end's from 3,638 to 1,790. `scripts/clock_report.tcl` reports the latency of each register class (doc/floorplan.rst, Clock tree).
+- **Front end RTL** (`97c7a6f`): the broadcast field registers take their inputs on every cycle with a valid head and mark them valid only on an advance, which took the late advance decision off a clock-gate enable (proved equal where valid by `formal/equiv.sh frontend_broadcast`). Its global route then had no overflow.
+- **Top outline**: the west region is sized for the top's logic with scan flops, 35.424 um, and the top's global placement converges; the outline is 868.914 x 108.84 um (7.98:1).
+- **Bench**: the six runs aimed at the partitions are part of each partition's own bench, so a release counts them (runs/mutants-2.rst).
+- **Slice**: three RTL and placement trials against its congestion did worse and were not kept (runs/flow-4.rst, Slice trials).
 
-Run signoff-1, on `614d248`:
-
-- `lsu_slice`: SIGNOFF FAIL; structure, lvs, electrical, slack, drc, mutants, clocks, ir and routing fail.
-- `lsu_frontend`: SIGNOFF FAIL; structure, electrical, slack, lvs, drc, mutants and routing fail.
-- `tarland_lsu`: no verdict. Structure, crossings, electrical, slack, routing and clocks fail; sign-off's drc and lvs were ended by the out-of-memory killer at about 45 GB. Run alone since, with sign-off 1.6d, its drc finished (899 markers) and its lvs was killed again at 48.9 GB (runs/signoff-2.rst).
-- The project's own checks passed on the routed databases: floorplan and scan placement, targets, scan shift on every final netlist, and the four-state reset check. Flat timing fails on slack as the levels do.
-
-**RTL freeze**: the RTL was frozen at `0803a57`. The changes since (`8f8ef4e`) each name the timing report that called for them.
-
-The flow-3 figures come from the flow of `7fc6138` and the RTL of `8f8ef4e` (the same RTL as this commit).
-The sign-off figures come from run signoff-1, and the bench figures from the bench of a clean-clone CI trial on `5b78228`, whose RTL and bench are this commit's.
-The worst setup and hold paths of each level, from signoff-1's reports, are in doc/reports (written by `scripts/path_excerpts.sh base signoff-1`).
+The figures of run flow-4 come from the scripts and RTL of commit `b1adda9`; the front end's detailed routing was run again at that commit and gave the same 48 violations.
+The top's figures come from a copy of the project at the same commit, on partitions built there by the same scripts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | sign-off setup: `lsu_slice` -0.437 ns, `lsu_frontend` -0.170 ns, `tarland_lsu` -0.542 ns; flat -0.542 ns (open) | signoff-1 |
-| Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` -0.125 ns (open), `lsu_frontend` -0.003 ns; the top's global placement diverged (open) | flow-3 |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | sign-off: -0.037, -0.004 and -0.100 ns at FF; flat -0.100 ns (open) | signoff-1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | routed and extracted: `lsu_frontend` -0.036 ns (open); `lsu_slice` -0.538 ns on global-route wires (open); top not routed; last sign-off: slice -0.437, front end -0.170, top -0.542 ns | flow-4; signoff-1 |
+| Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` -0.125 ns (open), `lsu_frontend` -0.000 ns, `tarland_lsu` -0.251 ns (open) | flow-4 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | `lsu_frontend` -0.003 ns routed (open); last sign-off -0.037, -0.004 and -0.100 ns at FF | flow-4; signoff-1 |
 | Instructions per cycle, conflict-free | >= 1.0 | 1.000 | bench `test=workload` |
 | Bank requests per cycle, conflict-free | >= 32 | 32.0 | bench `test=workload` |
 | Acceptance to first bank request | <= 8 cycles | 7 | bench `test=workload`, sign-off goal |
-| Cells | about 126,000 placed; corrected to the synthesized counts | synthesized: 26,856 per slice, 35,813 front end; placed 33,336 per slice, 31,776 front end (open: the flow adds repair and hold buffers) | flow-3 |
+| Cells | about 126,000 placed; corrected to the synthesized counts | synthesized: 26,860 per slice, 35,583 front end; placed 33,336 per slice, 31,492 front end, 17,908 top (open: the flow adds repair and hold cells) | flow-4 |
 | SLVT share | <= 35% | 3.4% (slice), 0.7% (front end), 4.7% (top), 3.0% in all, after routing | signoff-1 (target check) |
-| Starting utilization | slice 41%, front end 48% | 40.9%, 48.0% | flow-3 floorplan |
-| Outline | about 8:1 | 865.458 x 108.84 um, 7.95:1 | flow-3 floorplan (top) |
-| Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | 94,197, 16,034, 9,555 um2 | flow-3 floorplan |
-| Global route overflow | none | slice 10,673 and 10,644 in two passes, front end 1,096 (open) | flow-3 |
-| Detailed routing violations | none | slice 12,305, front end 19,044, top 6 after the capped rounds (open) | flow-2 |
+| Starting utilization | slice 41%, front end 48% | 40.9%, 47.8% | flow-4 floorplan |
+| Outline | about 8:1 | 868.914 x 108.84 um, 7.98:1 | flow-4 floorplan (top) |
+| Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | 94,573, 16,034, 9,514 um2 | flow-4 floorplan |
+| Global route overflow | none | `lsu_frontend` 0; `lsu_slice` 6,645 after the tree (open); top 15,905 at placement (open) | flow-4 |
+| Detailed routing violations | none | `lsu_frontend` 48 after the capped rounds (open); the slice and the top were not routed | flow-4 |
 | Static IR drop | <= 2% | slice 6.6% on VDD at the SRAMs (open); front end and top pass (estimates, typical-only SRAM model) | signoff-1 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
 | Full scan | every flop | every chain shifts through in simulation on the final netlists | flow-2, signoff-1 |
-| No control output unknown after reset | none | none (four-state reset check) | CI trial on `5b78228` |
+| No control output unknown after reset | none | none (four-state reset check) | CI trial on `cc69455` |
 
 The cell target is corrected to the synthesized counts: with `PENDING_ENTRIES` = 4, at the top of its range, the synthesized levels hold about 155,000 cells, and the requirements' 126,000 was planned for fewer entries.
+The worst setup and hold paths of each level from signoff-1's reports are in doc/reports (written by `scripts/path_excerpts.sh base signoff-1`).
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and the review table (doc/).
 - Full-size RTL of all three levels, with `PENDING_ENTRIES` = 4. Three entries saved only about 650 cells per slice at synthesis (30,047 against 30,693) and would leave 12 SRAMs, so four was kept.
-- Self-checking testbench with eleven runs and six aimed runs, all passing in sign-off's bench check. Coverage (100% of lines, 99.5% of branches) and mutants at the top level (26 of 30, and 19 of 20 in control logic) pass in CI, in a clean-clone trial of `.ci/run` on `5b78228` (9 of 9 steps, 12 min 25 s); the partitions' mutant checks pass with the aimed runs (runs/mutants-1.rst).
-- Equivalence proofs of the reworked FIFO and input buffer (`formal/`), four-state reset check, and Murphi models of the messages and of the slice pipeline (`make model`).
+- Self-checking testbench with eleven runs at the top and seven at each partition, all passing in sign-off's bench check. Coverage and mutants pass in CI, in a clean-clone trial of `.ci/run` on `cc69455` (9 of 9 steps, 7 min 7 s): the top catches 27 of 30 mutants and 19 of 20 in control logic (26 of 30 by its own bench alone); the slice 28 of 30 and 18 of 20, and the front end 30 of 30 and 18 of 20, by their own benches (runs/mutants-2.rst).
+- Equivalence proofs of the three modules reworked after the RTL freeze (`formal/equiv.sh all`), four-state reset check, and Murphi models of the messages and of the slice pipeline (`make model`).
 - Constraints for every level in `func` and `shift`, with partition budgets; `signoff run --early` gives SIGNOFF PARTIAL with no failing item at every level (CI).
 - Full scan with the project's scripts, and a shift simulation of every chain that fails on a broken link.
-- Flow stages for every step to GDS and views at every level; `make signoff` runs to its end (signoff-1).
-- The keep-out around the SRAMs holds from global placement on (CI floorplan check), and no cell but the tree's dummy loads drives nothing (runs/flow-3.rst).
+- Flow stages for every step to GDS and views at every level; `make signoff` ran to its end once (signoff-1).
+- The keep-out around the SRAMs holds from global placement on (CI floorplan check).
 - The outline at about 8:1 and the die-area goals.
+- The front end's placement, tree and global route meet the gate for detailed routing (-0.000 ns placed, no overflow).
 
 Open (each with its figure in signoff/pending or runs/):
-- Placement and routing of the slice: at 94.32 um it places at -0.125 ns with 6,360 overflow, and reaches 10,673 after the tree's 6,154 hold buffers. The budget (doc/floorplan.rst, Track budget) shows M6 over the SRAMs full with the broadcast and the column under the inner SRAMs near its limit; the next step is to compare each SRAM pair's row sets beside the pair, an architecture change.
-- The slice's worst placed path is now the FIFO's read multiplexer into the serializer's loop (-0.125 ns); copies of the read pointer made it worse and were taken back (runs/flow-3.rst).
-- Clock plan: port registers behind clock gates are clocked late against the mean arrival that the port budgets count from, which draws the front end's 3,638 hold buffers; the SRAMs' clock pins hang 67 to 77 um from their leaf in the slice. No latency budget is written yet.
-- Everything after global routing at the new outline: detailed routing, extraction, repair of slew after routing, IR drop and sign-off. Sign-off's figures above are from the old outline.
-- The top at the new outline: its global placement diverged (`GPL-0305`) after timing-driven placement grew its cells by 30% (runs/flow-3.rst).
-- The top's lvs under sign-off (`tool:` row): sign-off 1.6d ran out of memory again at 48.9 GB, where each partition's drc and lvs together peak at about 2.5 GB; nothing stands in for it yet. The top's drc now runs to its end under sign-off (65 minutes, 4.9 GB) and finds 899 markers in the flow-2 GDS, in the partitions' and the top's unfinished routing.
-- The six aimed runs are an extra bench, which a release does not count.
-- Revision B has a floorplan and grid only, from the old outline.
+- The slice's congestion and its loop: it places at -0.125 ns with 6,360 overflow, and has 6,645 after the tree. Over the two inner SRAMs the broadcast and the write word ask for 148% and 155% of the horizontal supply, and the column below them for 86% and 89%; the largest layer overflow after the tree is M5's, in the strap columns of the southern band's middle. Holding the rows in the serializer, one compare per lane, and a thinned middle were each worse (runs/flow-4.rst). A floorplan or architecture change (compare beside each SRAM pair, with its own review) is the next step.
+- The front end after detailed routing: 48 routing violations, -0.036 ns of setup on the coalescer's lane gate enables, -0.003 ns of hold on scan links and 34 pins over the slew limit on the scan enable's branches. A scripted repair stage on the routed database is the next step; no sign-off has run on it.
+- The top: global-route overflow 15,905 at placement, mostly M6 on its routes over the partitions, -0.251 ns on a scan input to slice 3, and its tree stage stops in legalization (`DPL-0036`) with 692 cells, most of them the collector's input buffers and their hold cells, without a site in the north margin.
+- IR drop in the slice (6.6% against 2%), from the last sign-off.
+- The feed-through budgets were not re-derived for the new widths.
+- The top's lvs under sign-off (`tool:` row): sign-off 1.6d ran out of memory at 48.9 GB, where each partition's drc and lvs together peak at about 2.5 GB; nothing stands in for it yet.
+- Revision B has a floorplan and grid only, from an earlier outline.
 
 ## Running it
 
