@@ -14,6 +14,7 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 The design is **not signed off**.
 The last full sign-off is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures are in the table below where no later run measured them.
 Run flow-4 (runs/flow-4.rst) rebuilt every level on the current scripts: the front end is routed in detail, the slice stops short of the gate for detailed routing, and the top is placed but has no clock tree.
+Sign-off on the front end's routed databases (run signoff-3, runs/signoff-3.rst) gives **SIGNOFF OPEN**: 23 checks pass, drc, ir, clocks, gatesim and equivalence among them, and what fails is listed in signoff/pending (slack, slew, 16 routing violations and the one short that lvs traces).
 
 What changed in run flow-4:
 
@@ -28,9 +29,9 @@ The top's figures come from a copy of the project at the same commit, on partiti
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | routed and extracted: `lsu_frontend` -0.036 ns (open); `lsu_slice` -0.538 ns on global-route wires (open); top not routed; last sign-off: slice -0.437, front end -0.170, top -0.542 ns | flow-4; signoff-1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | sign-off setup: `lsu_frontend` -0.036 ns (open); `lsu_slice` -0.538 ns on global-route wires (open); top not routed; last sign-off of the slice -0.437 ns and of the top -0.542 ns | signoff-3; flow-4; signoff-1 |
 | Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` -0.125 ns (open), `lsu_frontend` -0.000 ns, `tarland_lsu` -0.251 ns (open) | flow-4 |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | `lsu_frontend` -0.003 ns routed (open); last sign-off -0.037, -0.004 and -0.100 ns at FF | flow-4; signoff-1 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | sign-off: `lsu_frontend` -0.003 ns at FF (open); last sign-off of the slice -0.037 ns and of the top -0.100 ns at FF | signoff-3; signoff-1 |
 | Instructions per cycle, conflict-free | >= 1.0 | 1.000 | bench `test=workload` |
 | Bank requests per cycle, conflict-free | >= 32 | 32.0 | bench `test=workload` |
 | Acceptance to first bank request | <= 8 cycles | 7 | bench `test=workload`, sign-off goal |
@@ -40,10 +41,10 @@ The top's figures come from a copy of the project at the same commit, on partiti
 | Outline | about 8:1 | 868.914 x 108.84 um, 7.98:1 | flow-4 floorplan (top) |
 | Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | 94,573, 16,034, 9,514 um2 | flow-4 floorplan |
 | Global route overflow | none | `lsu_frontend` 0; `lsu_slice` 6,645 after the tree (open); top 15,905 at placement (open) | flow-4 |
-| Detailed routing violations | none | `lsu_frontend` 48 after the capped rounds (open); the slice and the top were not routed | flow-4 |
-| Static IR drop | <= 2% | slice 6.6% on VDD at the SRAMs (open); front end and top pass (estimates, typical-only SRAM model) | signoff-1 |
+| Detailed routing violations | none | `lsu_frontend` 48 after the capped rounds, 16 in sign-off's check of its GDS (open); the slice and the top were not routed | flow-4, signoff-3 |
+| Static IR drop | <= 2% | `lsu_frontend` passes (signoff-3); slice 6.6% on VDD at the SRAMs (open) and the top passes (estimates, typical-only SRAM model) | signoff-3; signoff-1 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
-| Full scan | every flop | every chain shifts through in simulation on the final netlists | flow-2, signoff-1 |
+| Full scan | every flop | every chain shifts through in simulation on the final netlists: the front end's of flow-4, the others' of flow-2 | flow-4; signoff-1 |
 | No control output unknown after reset | none | none (four-state reset check) | CI trial on `cc69455` |
 
 The cell target is corrected to the synthesized counts: with `PENDING_ENTRIES` = 4, at the top of its range, the synthesized levels hold about 155,000 cells, and the requirements' 126,000 was planned for fewer entries.
@@ -65,7 +66,7 @@ Closed:
 
 Open (each with its figure in signoff/pending or runs/):
 - The slice's congestion and its loop: it places at -0.125 ns with 6,360 overflow, and has 6,645 after the tree. Over the two inner SRAMs the broadcast and the write word ask for 148% and 155% of the horizontal supply, and the column below them for 86% and 89%; the largest layer overflow after the tree is M5's, in the strap columns of the southern band's middle. Holding the rows in the serializer, one compare per lane, and a thinned middle were each worse (runs/flow-4.rst). A floorplan or architecture change (compare beside each SRAM pair, with its own review) is the next step.
-- The front end after detailed routing: 48 routing violations, -0.036 ns of setup on the coalescer's lane gate enables, -0.003 ns of hold on scan links and 34 pins over the slew limit on the scan enable's branches. A scripted repair stage on the routed database is the next step; no sign-off has run on it.
+- The front end after detailed routing (SIGNOFF OPEN in signoff-3): -0.036 ns of setup on the coalescer's lane gate enables, -0.034 ns on broadcast outputs, -0.003 ns of hold on collector inputs, 34 pins over the slew limit on the scan enable's branches, and 16 routing violations with one short. A scripted repair stage on the routed database was tried outside the flow and is not part of it yet (runs/signoff-3.rst).
 - The top: global-route overflow 15,905 at placement, mostly M6 on its routes over the partitions, -0.251 ns on a scan input to slice 3, and its tree stage stops in legalization (`DPL-0036`) with 692 cells, most of them the collector's input buffers and their hold cells, without a site in the north margin.
 - IR drop in the slice (6.6% against 2%), from the last sign-off.
 - The feed-through budgets were not re-derived for the new widths.
