@@ -373,15 +373,16 @@ The table gives the latency at SS of run flow-4's trees, as the midpoint of the 
      - Port registers: worst offset from the mean (ps)
      - SRAMs (ps)
    * - ``lsu_slice``
-     - 307.1 / 352.4 / 387.7
-     - -45.3
-     - 303.2 to 363.0, against a target of 322
+     - 307.0 / 349.1 / 374.3
+     - -42.1
+     - 325.8 to 340.8
    * - ``lsu_frontend``
-     - 239.1 / 257.5 / 290.8
-     - 33.3
+     - 266.1 / 274.8 / 302.0
+     - 27.3
      - none
 
-The slice's SRAMs came 11 to 49 ps from their target, because the hang then searched tree nets up to 300 um away; it now keeps to 60 um.
+The SRAMs come 8 to 23 ps ahead of the registers' mean, where the hang aims at 30 ps by the later clock edge, which reaches the pins a little differently.
+With tree nets up to 300 um away the SRAMs had landed 11 to 49 ps from the target, so the hang keeps to 60 um.
 The partitions' insertion delay is what the top allows for when it hangs each partition (below), so the partitions' trees need no latency target of their own beyond a small spread.
 
 The top has a tree script of its own, ``flow/scripts/cts_top.tcl``.
