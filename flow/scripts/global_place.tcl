@@ -44,12 +44,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Run the level's own steps around global placement
-set level_steps [file normalize $::env(FLOW_SCRIPTS)/../$level/global.tcl]
-if {[file exists $level_steps]} {
-  source $level_steps
-}
-
 # Place globally, timing driven
 # Routability-driven placement raised the slice's overflow by 60% and
 # needed twice the SLVT swaps for a similar slack, so it stays off.
@@ -60,9 +54,6 @@ set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 
 set keep_resize [expr {$level eq "tarland_lsu" ? 0.0 : 1.0}]
 puts "global: placing at density $density"
 global_placement -timing_driven -keep_resize_below_overflow $keep_resize -density $density -pad_left 1 -pad_right 1
-if {[llength [info procs after_global_placement]]} {
-  after_global_placement
-}
 
 # Move cells out of the SRAM halos
 # Global placement spreads cells by bin density, so some end partly over

@@ -25,7 +25,11 @@ set core [at_mean_arrival clk]
 # Collector, straight from the top's north pins
 set collector_in [get_ports -filter "direction == input" col_*]
 set_input_delay {*}$core -max 480 $collector_in
-set_input_delay {*}$core -min 0 $collector_in
+# Hold 50 ps more on the collector inputs, for the top's clock derates
+# At the top these pins are timed against a register and a front-end clock
+# pin that lie 450 to 530 ps down the top's tree at FF, and the 5% derates
+# on those paths take about 50 ps that the front end's own tree never shows.
+set_input_delay {*}$core -min -50 $collector_in
 
 # Ready, gated by the raw reset in the top
 set_output_delay {*}$core -max 515 [get_ports col_ready]
