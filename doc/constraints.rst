@@ -204,6 +204,10 @@ The usable period is 1111 - 33 = 1078 ps, and each partition delay below is the 
      - 6867 ps
 
 Every input has a minimum delay of 0 and every output a minimum output delay of 0, so hold is checked at every pin.
+The front end's ``col_`` inputs are the exception, with a minimum delay of -50 ps.
+At the top these pins are timed against a reference register and a front-end clock pin that lie 450 to 530 ps down the top's tree at FF, and the 5% derates on those two paths take about 50 ps of hold that the front end's own, shorter tree never shows.
+In run flow-7 the top repaired that difference with 1,558 delay cells in the eight rows of its north margin, and global routing then overflowed there by 27,105.
+The front end now holds these inputs itself, inside its own area.
 
 The broadcast leaves the front end straight from its registers, and after the scan swap each of them is a scan flop with an inverting output.
 Its clock to output, the inverter and the port buffer take about 185 ps, which the earlier share of 150 ps did not cover (run signoff-3 read -0.034 ns on ``bce_lane_row``).

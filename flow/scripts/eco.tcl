@@ -96,8 +96,11 @@ puts "eco: repair_design done"
 # estimate from -16 to +6 ps, and the extracted block read -13 ps again
 # with the path itself unchanged. The margin asks the repair for that
 # difference and more.
+# Buffers are not removed here: removing one merges two nets, which the
+# incremental global route could not follow in run flow-7 (GRT-0013 on a
+# broadcast output of the slice).
 unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal
 set_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 puts "eco: setup repair done"
 
