@@ -121,7 +121,14 @@ proc report_broadcast_split {slots} {
 }
 
 set placed_pins 0
-set broadcast_fields {valid warp write entry_valid entry snapshot tag lane_valid lane_bank lane_row}
+# Broadcast fields, in the order of their slots
+# The FIFO word (lane rows and controls, 371 wires) crosses over the
+# SRAMs. The lane split's fields (valid, lane valids and lane banks, 193
+# wires) run at the top of the southern band, because the lane split
+# sits at the slice's west end, and their taps from over the SRAMs made
+# most of the vertical overflow there (run slice-place-7).
+set broadcast_fields {lane_row warp write entry_valid entry snapshot tag valid lane_valid lane_bank}
+set broadcast_upper 371
 
 # Slice pins
 if {$level eq "lsu_slice"} {
@@ -130,7 +137,7 @@ if {$level eq "lsu_slice"} {
   # the same height, so mirrored neighbours line up.
   set inputs [bus_bits bc_in_ $broadcast_fields]
   set outputs [bus_bits bc_out_ $broadcast_fields]
-  set slots [broadcast_slots [llength $inputs]]
+  set slots [broadcast_slots [llength $inputs] $broadcast_upper]
   foreach input $inputs output $outputs slot $slots {
     lassign $slot layer y
     put_pin $input west $layer $y
@@ -169,7 +176,7 @@ if {$level eq "lsu_frontend"} {
   # Place both broadcast copies on the slices' heights
   set west_bits [bus_bits bcw_ $broadcast_fields]
   set east_bits [bus_bits bce_ $broadcast_fields]
-  set slots [broadcast_slots [llength $west_bits]]
+  set slots [broadcast_slots [llength $west_bits] $broadcast_upper]
   foreach west_bit $west_bits east_bit $east_bits slot $slots {
     lassign $slot layer y
     put_pin $west_bit west $layer $y

@@ -81,15 +81,17 @@ set partition_m6_adjustment 0.05
 set top_m6_adjustment 0.0
 
 # Broadcast slots
-# The broadcast crosses every slice on horizontal tracks, all of it on
-# M6 over the SRAMs, where M6 is the only horizontal layer and little
-# else needs it. The southern band keeps its tracks for the logic. The
-# slice's bc_in and bc_out pins and the front end's bcw and bce pins all
-# use this list, so the pins of neighbouring blocks face each other.
+# The broadcast crosses every slice on horizontal tracks. The first
+# upper_count wires take M6 over the SRAMs, where M6 is the only
+# horizontal layer and little else needs it, and the rest take every
+# second M6 and every fourth M4 track at the top of the southern band,
+# nearest the SRAMs first. The slice's bc_in and bc_out pins and the
+# front end's bcw and bce pins all use this list, so the pins of
+# neighbouring blocks face each other.
 # pdngen centres the first M6 pair half a pitch above the lowest row
 # (0.54 um), and the wider straps over the SRAMs fall on every second
 # of those places, so every M6 slot keeps clear of that one pattern.
-proc broadcast_slots {count} {
+proc broadcast_slots {count upper_limit} {
   global partition_height sram_bottom m6_strap_pitch m6_strap_width m6_strap_spacing
 
   set m4_pitch 0.048
@@ -129,8 +131,10 @@ proc broadcast_slots {count} {
     lappend lower_m4 [list M4 [format %.3f $y]]
   }
 
-  # Fill the SRAM band first, and put any rest alternately on M4 and M6 below
-  set upper_count [expr {min([llength $upper], $count)}]
+  # Fill the SRAM band up to the limit, and put the rest alternately on M4 and M6 below
+  set lower_m4 [lreverse $lower_m4]
+  set lower_m6 [lreverse $lower_m6]
+  set upper_count [expr {min([llength $upper], $count, $upper_limit)}]
   set slots [lrange $upper 0 [expr {$upper_count - 1}]]
   set i 0
   set j 0
