@@ -492,7 +492,8 @@ The hand-off goes to ``build/handoff/B``, with each level's pins as a DEF of the
 
 Because the SRAMs do not shrink, the partitions start at 52.8% (slice) and 55.5% (front end), against the requirements' estimates of about 48% and 53% (specification, Revision B).
 The north margin over the partitions grows to 15 rows, and the top's logic fills 55% of its west region, which was sized at 50% on the base height.
-The floorplan check has no starting utilization target for revision B, so its ``utilization`` item misses there.
+The floorplan check (``scripts/check_floorplan.tcl`` with ``REVISION=B``) reports each partition's revision B utilization beside the figure that the same area gives at the base's height, and holds the latter to the base's target, so a revision B partition that is not the base's width fails.
+On the revision B floorplans of commit ``fad573d`` it reports 52.8% for the slice (41.0% at the base's height) and 55.6% for the front end (47.9%), and run on the base's slice as if it were revision B it misses (33.6% at the base's height).
 
 ``make signoff VARIANT=B`` signs off each level with ``signoff/B/<level>.toml`` and ``-D variant=B``.
 These configurations include the base's, with the same locked limits, and add a ``[frozen]`` table that keeps the ports and the pin order of the base's final database at the same level.

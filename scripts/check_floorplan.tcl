@@ -172,8 +172,6 @@ proc placed_area {master} {
 puts "check_floorplan: utilization"
 if {$level eq "tarland_lsu"} {
   note utilization "the top has no starting utilization target"
-} elseif {$revision ne "base"} {
-  miss utilization "no starting utilization target is set for revision $revision"
 } else {
   set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/$level/synth.v"}]
   if {![file readable $netlist]} {
@@ -218,16 +216,35 @@ if {$level eq "tarland_lsu"} {
   }
   set free [expr {$core_area - $macro_area}]
   set measured [expr {$synth_area / $free}]
-  set setting [$settings eval [list set utilization($level)]]
-  set text [format "%.1f%%: %d synthesized cells, %.0f um2, over %.0f um2 free (target %.0f%%, flow %.0f%%, within %.0f point)" \
-    [expr {100 * $measured}] $synth_cells $synth_area $free [expr {100 * $utilization_target($level)}] \
-    [expr {100 * $setting}] [expr {100 * $utilization_tolerance}]]
-  if {abs($setting - $utilization_target($level)) > 1e-6} {
-    miss utilization "the flow starts at [expr {100 * $setting}]%, not the target; $text"
-  } elseif {abs($measured - $utilization_target($level)) > $utilization_tolerance} {
-    miss utilization $text
+
+  # Hold a revision to the base's widths
+  # Revision B keeps each partition's width and cuts only its height, so its
+  # area at the base's height must give the base's starting utilization.
+  # Its own figure follows from that cut and is reported beside it.
+  if {$revision ne "base"} {
+    set width [expr {([$core xMax] - [$core xMin]) / $dbu}]
+    set cut [expr {[$settings eval {set partition_height_base}] - [$settings eval {set partition_height}]}]
+    set base_measured [expr {$synth_area / ($free + $width * $cut)}]
+    set text [format "revision %s at %.1f%% (%d synthesized cells, %.0f um2, over %.0f um2 free); %.1f%% at the base's height (target %.0f%%, within %.0f point)" \
+      $revision [expr {100 * $measured}] $synth_cells $synth_area $free [expr {100 * $base_measured}] \
+      [expr {100 * $utilization_target($level)}] [expr {100 * $utilization_tolerance}]]
+    if {$cut <= 0 || abs($base_measured - $utilization_target($level)) > $utilization_tolerance} {
+      miss utilization $text
+    } else {
+      pass utilization $text
+    }
   } else {
-    pass utilization $text
+    set setting [$settings eval [list set utilization($level)]]
+    set text [format "%.1f%%: %d synthesized cells, %.0f um2, over %.0f um2 free (target %.0f%%, flow %.0f%%, within %.0f point)" \
+      [expr {100 * $measured}] $synth_cells $synth_area $free [expr {100 * $utilization_target($level)}] \
+      [expr {100 * $setting}] [expr {100 * $utilization_tolerance}]]
+    if {abs($setting - $utilization_target($level)) > 1e-6} {
+      miss utilization "the flow starts at [expr {100 * $setting}]%, not the target; $text"
+    } elseif {abs($measured - $utilization_target($level)) > $utilization_tolerance} {
+      miss utilization $text
+    } else {
+      pass utilization $text
+    }
   }
   note utilization [format "%.1f%% with the database's own cells, scan flops at their plain flops' area" [expr {100 * $placed_cells / $free}]]
 }
