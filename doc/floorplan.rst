@@ -167,8 +167,10 @@ A builder for each pair had also been tried in run outline-1, with the broadcast
 What remains open crosses the SRAMs' lower edge, over which M5 is the only vertical layer.
 Every net between the SRAM band and the southern band crosses it: the 1,024 read data bits, the broadcast's taps into the FIFO and its lane split, and the builders' inputs.
 At the west and east ends that demand exceeds the supply, and most of the remaining overflow lies there (``runs/slice-place-5.rst``).
-A broadcast wire drops to its FIFO taps wherever they lie, and global placement gathers the FIFO and the lane split at the slice's ends, so the taps cross the SRAMs' lower edge beside the edge columns instead of in the pair channels.
-Six placement trials (``runs/slice-place-6.rst``) moved the port buffers, the edge columns' use and the density of the band's ends, and each raised the total overflow.
+A broadcast wire drops to its taps wherever they lie, and the lane split, with its 768 slot flops, lies at the slice's west end, so all 160 lane-bank wires crossed the SRAMs' lower edge beside the west column.
+Six placement trials (``runs/slice-place-6.rst``) moved the port buffers, the edge columns' use and the density of the band's ends, and each raised the total overflow, and holding the FIFO in a strip under the SRAMs spread its buses over the whole width (``runs/slice-place-7.rst``).
+The lane split's fields (193 wires) therefore run in the southern band, as described under Pins, and the placed overflow fell from 1,416 to 577.
+What is left lies at the east end, where lane rows drop into FIFO words placed there, and in the southern band between x = 50 and 130 um, where the lane banks' feedthrough joins the serializer's and the compare's buses.
 
 Top
 ---
@@ -190,9 +192,11 @@ Pins
 Every pin is placed by ``flow/scripts/pins.tcl``, which finds ports by name and puts each pin on the centre of a track.
 Pins spread along an edge take only tracks 0.1 um clear of the supply straps of that edge: the M5 pairs, whose via stacks also leave M3 patches, on the north and south edges, and the M6 pairs on the west and east edges.
 
-The broadcast (564 wires) crosses every slice on horizontal tracks, all of it on M6 over the SRAMs, one wire on every free track.
+The broadcast (564 wires) crosses every slice on horizontal tracks.
+The FIFO word (lane rows and controls, 371 wires) takes M6 over the SRAMs, one wire on every free track from the SRAMs' lower edge up.
 Over the SRAMs M6 is the only horizontal layer, and the southern band needs its M4 and M6 tracks for the slice's own logic, whose wiring runs mostly east to west (301 mm of horizontal against 84 mm of vertical half-perimeter wire length in a placed slice).
-If the SRAM band ever had too few tracks, the rest would alternate between M4 (every fourth track) and M6 (every second track) in the southern band.
+The lane split's fields (``valid``, ``lane_valid`` and ``lane_bank``, 193 wires) alternate between M4 (every fourth track) and M6 (every second track) from the top of the southern band down, to 28 um above the south edge.
+The lane split lies at the slice's west end, and with these wires over the SRAMs its taps made most of the vertical overflow there (``runs/slice-place-7.rst``).
 Every M6 slot keeps 0.1 um clear of the straps, whose pairs pdngen centres at 3.24 + 5.4 k um, with the wider straps over the SRAMs on every second of those places.
 The slice's ``bc_in_*`` (west) and ``bc_out_*`` (east) and the front end's ``bcw_*`` (west) and ``bce_*`` (east) all take the same list of slots, so neighbouring blocks face each other across a channel at the same height.
 
@@ -205,8 +209,8 @@ The slice's ``bc_in_*`` (west) and ``bc_out_*`` (east) and the front end's ``bcw
      - Layers
    * - slice
      - west and east
-     - ``bc_in_*`` and ``bc_out_*``, 564 each, on M6 over the SRAMs
-     - M6
+     - ``bc_in_*`` and ``bc_out_*``, 564 each, 371 on M6 over the SRAMs and 193 at the top of the southern band
+     - M4, M6
    * - slice
      - south, west end
      - clock, reset, ``slice_id``, scan, ``credit``, the per-slice ``bank_`` fields, ``cpl_*``, ``ecc_*``
@@ -478,7 +482,7 @@ The top's pins keep their places, so a block that connects to the base connects 
    * - partitions, south
      - same x, y and layer
    * - partitions, broadcast (``bc_in_*``, ``bc_out_*``, ``bcw_*``, ``bce_*``)
-     - 12.096 to 12.992 um lower, on the M6 tracks over the SRAMs
+     - 12.096 to 12.992 um lower on the M6 tracks over the SRAMs, and 12.672 to 13.696 um lower on the same layers in the southern band
    * - front end, north (``col_*``)
      - same x and layer, on the partition's north edge
 
