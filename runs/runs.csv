@@ -112,3 +112,14 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 111,flow-7,tarland_lsu,placement,0.087,0.000,-0.037,0,,16388,2795.4
 112,flow-7,tarland_lsu,clock tree,0.012,0.000,0.003,,,,
 113,flow-7,tarland_lsu,global route,-0.050,-0.052,-0.033,27105,,,
+114,slice-place-7,lsu_slice,placement (trial C: FIFO held in a strip),-0.100,-10.184,-0.004,26894,,34671,5411.1
+115,slice-place-7,lsu_slice,placement (trial D: wider strip margin),-0.082,-7.448,-0.004,28880,,34719,5421.2
+116,slice-place-7,lsu_slice,placement (trial E: lane split's fields in the southern band),-0.001,-0.001,-0.002,577,,34814,5415.4
+117,flow-8,lsu_slice,placement,-0.001,-0.001,-0.002,577,,34814,5415.4
+118,flow-8,lsu_slice,clock tree,-0.167,-23.870,0.004,,,,
+119,flow-8,lsu_slice,global route,-0.290,-59.186,-0.026,785,,,
+120,flow-8,lsu_slice,detailed route (three capped rounds),-0.375,-93.647,-0.038,,1196,,
+121,flow-8,tarland_lsu,placement,-0.089,-0.166,-0.023,0,,16409,2798.8
+122,flow-8,tarland_lsu,clock tree,-0.251,-0.444,0.003,,,,
+123,flow-8,tarland_lsu,global route,-0.274,-0.576,-0.028,0,,,
+124,flow-8,tarland_lsu,ECO and final (early partition views),-0.209,-0.396,0.001,,1,18279,
