@@ -11,34 +11,34 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 
 ## Status
 
-The design is **not signed off** as a whole: the front end is, and the slice and the top are not.
+The design is **not signed off**: no level passes sign-off at this commit.
 The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures stand in the table below where no later run measured them.
-Since then each level has been rebuilt on its own:
+Run flow-8 (runs/flow-8.rst) rebuilt every level with the scripts of commit `069ddd5` and the pins of commit `fad573d`:
 
-- **Front end** (runs flow-7, signoff-7): **SIGNOFF PASS** with 27 checks passing, +0.015 ns of setup at SS and +0.004 ns of hold at FF, and the project's own floorplan, target and scan shift checks pass on the same databases. The ECO stage's setup repair now asks for 30 ps of margin, which closed the last 13 ps. runs/signoff.csv records its figures.
-- **Slice** (runs slice-place-6, flow-7): placement at -0.003 ns with 1,416 global-route overflow (1,672 after the tree). Six placement trials each raised the overflow, so slice-place-5's placement stays. Detailed routing, run past the gate to see how far it gets, left 1,540 violations after its three capped rounds, and the extracted block reads -0.409 ns.
-- **Top** (run flow-7): rebuilt at the current partitions, 896.994 x 108.840 um (8.24:1). Placement gives +0.087 ns with no overflow, but hold repair at the tree put 2,217 buffers in, 1,558 of them on the collector inputs in the north margin, and global routing then overflows by 27,105. It was not routed in detail.
+- **Slice**: the lane split's broadcast fields now run in the southern band, and the global-route overflow fell from 1,416 to 577 at placement and from 1,672 to 785 after the tree (runs/slice-place-7.rst). It is still above the gate of none. Detailed routing, run past the gate, left 1,196 violations after its capped rounds, the extracted block reads -0.375 ns, and the ECO stage's routing passes stopped on register pins without access, so there is no final slice.
+- **Front end**: it takes the slices' new broadcast pins and holds its collector inputs 50 ps longer for the top's clock derates. Placement, the tree and global routing meet their gates (+0.002 ns placed, 0 overflow), and detailed routing leaves 29 violations, but the ECO stage's hold repair then put 372 buffers into the north rows where the collector enters, and its routing passes left 4,156 violations after the first pass, with -0.344 ns on the extracted block. Sign-off was not run on it.
+- **Top**: with the front end holding the collector inputs, hold repair at the tree needs 425 buffers instead of 2,217 and global routing has no overflow (27,105 in flow-7). Routed on the partitions' early views, it reads -0.209 ns, from the slice's own miss on `bc_in_valid` seen through its view, with one routing violation that the ECO passes' script cannot free.
 
-Every level's figures in flow-7 come from the scripts of commit `839d960`; the later commits change only documents and run records.
+The front end was signed off in run signoff-7 (SIGNOFF PASS, +0.015 ns) on the databases of run flow-7, before the broadcast pins moved. Those databases no longer match the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | sign-off setup: `lsu_frontend` +0.015 ns (closed); `lsu_slice` -0.409 ns extracted after detailed routing with 1,540 violations (open); top -0.050 ns on global-route wires, not routed (open); last sign-off of the slice -0.437 ns and of the top -0.542 ns | signoff-7; flow-7; signoff-1 |
-| Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` -0.003 ns, `lsu_frontend` +0.002 ns, `tarland_lsu` +0.087 ns | flow-7 |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | sign-off: `lsu_frontend` +0.004 ns; top -0.033 ns on global-route wires (open); last sign-off of the slice -0.037 ns at FF | signoff-7; flow-7; signoff-1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | `lsu_frontend` -0.344 ns extracted after the ECO stage's first routing pass with 4,156 violations (open; +0.015 ns in sign-off of flow-7, before the pins moved); `lsu_slice` -0.375 ns extracted after detailed routing with 1,196 violations (open); top -0.209 ns after its ECO stage on the partitions' early views (open); last sign-off of the slice -0.437 ns and of the top -0.542 ns | flow-8; signoff-7; signoff-1 |
+| Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` -0.001 ns, `lsu_frontend` +0.002 ns; `tarland_lsu` -0.089 ns (open), on the broadcast into the far slices, whose views carry the slice's own miss | flow-8 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | top +0.001 ns after its ECO stage; `lsu_frontend` -0.001 ns at FF after the ECO stage's first pass (open); last sign-off of the slice -0.037 ns at FF | flow-8; signoff-1 |
 | Instructions per cycle, conflict-free | >= 1.0 | 1.000 | bench `test=workload` |
 | Bank requests per cycle, conflict-free | >= 32 | 32.0 | bench `test=workload` |
 | Acceptance to first bank request | <= 8 cycles | 7 | bench `test=workload`, sign-off goal |
-| Cells | about 126,000 placed; corrected to the synthesized counts | synthesized: 28,347 per slice, 38,275 front end; placed 34,636 per slice, 33,923 front end, 16,388 top; routed front end 37,382 (open: the flow adds repair and hold cells) | flow-7 |
-| SLVT share | <= 35% | 3.4% (slice), 4.7% (top) after routing in signoff-1; 502 of 37,382 front-end cells (1.3%) | signoff-1 (target check); flow-7 (target check) |
-| Starting utilization | slice 41%, front end 48% | 41.0%, 47.8% | flow-7 floorplan |
-| Outline | about 8:1 | 896.994 x 108.840 um, 8.24:1 | flow-7 floorplan (top) |
-| Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | top 97,629, slice 16,563, front end 10,044 um2 | flow-7 floorplan; signoff-7 |
-| Global route overflow | none | `lsu_frontend` 0; `lsu_slice` 1,672 after the tree (open); top 27,105 after the tree (open) | flow-7 |
-| Detailed routing violations | none | `lsu_frontend` 0 after the ECO stage, and sign-off's routing, drc and lvs checks pass; `lsu_slice` 1,540 after three capped rounds (open); the top was not routed at this floorplan | flow-7, signoff-7 |
+| Cells | about 126,000 placed; corrected to the synthesized counts | synthesized: 28,347 per slice, 38,275 front end; placed 34,814 per slice, 34,461 front end, 16,409 top; top after its ECO stage 18,279 (open: the flow adds repair and hold cells) | flow-8 |
+| SLVT share | <= 35% | 3.4% (slice), 4.7% (top) after routing in signoff-1; 502 of 37,382 front-end cells (1.3%) in flow-7; top 70 of 18,279 after its ECO stage in flow-8 | signoff-1 (target check); flow-7 (target check); flow-8 (final stage) |
+| Starting utilization | slice 41%, front end 48% | 41.0%, 47.8%; revision B 52.8% and 55.6% (floorplan check) | flow-8 floorplan; revision B floorplans of `fad573d` |
+| Outline | about 8:1 | 896.994 x 108.840 um, 8.24:1 | flow-8 floorplan (top) |
+| Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | top 97,629, slice 16,563, front end 10,044 um2 | flow-8 floorplan; signoff-7 |
+| Global route overflow | none | `lsu_frontend` 0; top 0; `lsu_slice` 785 after the tree (open) | flow-8 |
+| Detailed routing violations | none | top 1 after its ECO stage (open); `lsu_slice` 1,196 after the capped rounds, and its ECO passes stop on pins without access (open); `lsu_frontend` 29 after the capped rounds and 4,156 after the ECO stage's first pass (open) | flow-8 |
 | Static IR drop | <= 2% | `lsu_frontend` passes (signoff-7); slice 6.6% on VDD at the SRAMs (open) and the top passes (estimates, typical-only SRAM model) | signoff-7; signoff-1 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
-| Full scan | every flop | every chain shifts through in simulation on the final netlists: the front end's of flow-7, the others' of flow-2 | flow-7; signoff-1 |
+| Full scan | every flop | every chain shifts through in simulation on the final netlists of flow-7 (front end) and flow-2 (the others); not run on flow-8 | flow-7; signoff-1 |
 | No control output unknown after reset | none | none (four-state reset check) | CI trial on `cc69455` |
 
 The cell target is corrected to the synthesized counts: with `PENDING_ENTRIES` = 4, at the top of its range, the synthesized levels hold about 155,000 cells, and the requirements' 126,000 was planned for fewer entries.
@@ -56,15 +56,17 @@ Closed:
 - Flow stages for every step to GDS and views at every level, with an ECO stage on the routed block (repair on extracted wires, legalization of the changes, incremental routing in fresh sessions); `make signoff` ran to its end once (signoff-1).
 - The keep-out around the SRAMs holds from global placement on (CI floorplan check).
 - The die-area goals at every level.
-- The front end: SIGNOFF PASS in run signoff-7, with its own floorplan, target and scan shift checks passing.
+- The front end's sign-off of run signoff-7 (SIGNOFF PASS, with its own floorplan, target and scan shift checks passing), on the databases of run flow-7. The front end was built again in flow-8 with the new broadcast pins and is open again (below).
 - Revision B's sign-off configurations, its pin displacement report (`make pin-displacement-test` passes on the base and fails on seven bad copies), and the hand-off's pin table and DEF for both revisions.
 
 Open (each with its figure in signoff/pending or runs/):
-- The slice's congestion: 1,672 overflow after the tree, most of it where the broadcast's taps into the FIFO and the lane split cross the SRAMs' lower edge beside the edge columns, and the rest in the southern band between the pair channels (runs/slice-place-6.rst). Routed past the gate in run flow-7, it keeps 1,540 violations and reads -0.409 ns. Steering the taps into the pair channels, for example by a placement region for the FIFO and the lane split, was not tried.
-- The top: hold repair at the tree now needs 2,217 buffers, 1,558 of them on the collector inputs in the north margin, where global routing overflows by 27,105; why those inputs need so much more hold delay than in run top-place-3 was not traced (runs/flow-7.rst).
+- The front end of run flow-8: the ECO stage's 372 hold buffers in the north rows where the collector enters left 4,156 routing violations after its first pass and -0.344 ns on the extracted block; sign-off was not run on it (runs/flow-8.rst).
+- The slice's congestion: 785 overflow after the tree in run flow-8, at the east end where lane rows drop into FIFO words placed there, and in the southern band between x = 50 and 130 um (runs/slice-place-7.rst). Holding the FIFO in a strip under the SRAMs spread its buses and raised the overflow to 26,894. Routed past the gate, the slice keeps 1,196 violations, and the ECO stage's routing passes stop on register pins without access.
+- The slice's timing: -0.167 ns after the tree on `bc_in_valid` into the FIFO's clock gates (a hold delay cell on the input, and gate clock pins 140 ps early), and -0.290 ns on global-route wires on the serializer's loop, where the free registers' clock arrives 92 ps after the gated ones' (runs/flow-8.rst).
+- The top: routed in run flow-8 on the partitions' early views, -0.209 ns from the slice's miss, and one routing violation left because the ECO passes' script reads the report's escaped net names as a Tcl list and loses their backslashes, so it never frees that net. The fix changes the ECO stage's key at every level and waits for the next rebuild.
 - IR drop in the slice (6.6% against 2%), from the last sign-off.
 - The top's lvs under sign-off (`tool:` row): sign-off 1.6d ran out of memory at 48.9 GB, where each partition's drc and lvs together peak at about 2.5 GB; it was not tried again, since no top GDS exists at the current floorplan and the run needs the whole machine, and nothing stands in for it yet.
-- Revision B has run only through the power grid (run revb-grid-2), the top on stand-in views of the partitions; no top pin is displaced against the base, and the partitions start at 52.8% (slice) and 55.5% (front end) against the requirements' estimates of 48% and 53%. With the slice of run slice-place-5 its legalization leaves 18 cells without a site (`DPL-0036`). The floorplan check has no utilization target for it yet.
+- Revision B has run only through the power grid (run revb-grid-2), the top on stand-in views of the partitions; no top pin is displaced against the base, and the partitions start at 52.8% (slice) and 55.5% (front end) against the requirements' estimates of 48% and 53%. With the slice of run slice-place-5 its legalization leaves 18 cells without a site (`DPL-0036`). The floorplan check holds each revision B partition to the base's width and reports its utilization (52.8% and 55.6%).
 
 ## Running it
 
