@@ -34,7 +34,9 @@ if {[file exists $drc_file]} {
   }
   set freed 0
   foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-    foreach source $sources {
+    # Split on spaces: read as a Tcl list, an escaped name such as
+    # completion\[2\].u_relay... loses its backslashes and is not found.
+    foreach source [split [string trim $sources] " "] {
       if {![string match net:* $source]} {
         continue
       }
