@@ -54,7 +54,10 @@ The three pins differ, so the cause is where the ECO's legalization leaves the c
 
 Reading the routing passes' script showed a fault of its own: it reads the nets of each violation from the report as a Tcl list, which drops the backslashes of escaped names such as ``completion\[2\].u_relay...``, so ``findNet`` misses those nets and their wires stay.
 At the top one violation stayed through all three passes for that reason (``wires of 0 nets in 1 routing violations destroyed``).
-The fix changes the ECO stage's key at every level and was left for the next rebuild.
+Commit ``847f69d`` splits that line on spaces instead.
+Run again by hand on a copy of the top's ECO database, its second pass freed the net (``wires of 1 nets in 1 routing violations destroyed``, against 0 before), and the router's five rounds went from 14 violations to 1, the same M3 spacing, with the new wire end 13 nm below slice 2's south edge.
+That last violation therefore lies between a top wire and the slice's abstract at its edge, which was not examined further.
+The fix changes the ECO stage's key at every level, so the databases of this run predate it.
 
 Front end
 ---------
@@ -107,5 +110,5 @@ The top was rebuilt on the partitions' early views of this run.
 
 With the front end holding its collector inputs, the top's hold repair at the tree needs 425 buffers instead of 2,217, and global routing has no overflow.
 The top's remaining setup misses are the broadcast into the far slices (``u_frontend`` to ``u_slice3``, ``u_slice0``), whose setup time in the slice's view carries the slice's own miss on ``bc_in_valid`` above, and a completion gate enable (-0.040 ns at global route).
-Detailed routing went from 8,765 violations to 6 in its five rounds, and the ECO stage's passes left one, an M3 spacing between a completion relay wire and slice 2's south edge, which they never freed for the reason given above.
+Detailed routing went from 8,765 violations to 6 in its five rounds, and the ECO stage's passes left one, an M3 spacing between a completion relay wire and slice 2's south edge, which they never freed for the reason given above; freed by the fixed script, it came back in the same place.
 The top's final figures time the partitions by their early views, not their final ones, and the top was not signed off.
