@@ -16,7 +16,7 @@ The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on 
 Run flow-8 (runs/flow-8.rst) rebuilt every level with the scripts of commit `fad573d`; the later commits change documents, the floorplan check and the ECO passes' reading of net names (`847f69d`), which was not yet used in a run of the flow:
 
 - **Slice**: the lane split's broadcast fields now run in the southern band, and the global-route overflow fell from 1,416 to 577 at placement and from 1,672 to 785 after the tree (runs/slice-place-7.rst). It is still above the gate of none. Detailed routing, run past the gate, left 1,196 violations after its capped rounds, the extracted block reads -0.375 ns, and the ECO stage's routing passes stopped on register pins without access, so there is no final slice.
-- **Front end**: it takes the slices' new broadcast pins and holds its collector inputs 50 ps longer for the top's clock derates. Placement, the tree and global routing meet their gates (+0.002 ns placed, 0 overflow), and detailed routing leaves 29 violations, but the ECO stage's hold repair then put 372 buffers into the north rows where the collector enters, and its routing passes left 4,156 violations after the first pass, with -0.344 ns on the extracted block. Sign-off was not run on it.
+- **Front end**: it takes the slices' new broadcast pins and holds its collector inputs 50 ps longer for the top's clock derates. Placement, the tree and global routing meet their gates (+0.002 ns placed, 0 overflow), and detailed routing leaves 29 violations, but the ECO stage then added 372 hold buffers, most of them in the north 25 um where the collector enters, and its routing passes left 4,156 violations after the first pass, with -0.344 ns on the extracted block. Why they route so much worse than in flow-7 (352 nets, clean) was not examined, and sign-off was not run on it.
 - **Top**: with the front end holding the collector inputs, hold repair at the tree needs 425 buffers instead of 2,217 and global routing has no overflow (27,105 in flow-7). Routed on the partitions' early views, it reads -0.209 ns, from the slice's own miss on `bc_in_valid` seen through its view, with one routing violation, an M3 spacing to slice 2's south edge that comes back when its net is routed again.
 
 The front end was signed off in run signoff-7 (SIGNOFF PASS, +0.015 ns) on the databases of run flow-7, before the broadcast pins moved. Those databases no longer match the flow.
@@ -60,7 +60,7 @@ Closed:
 - Revision B's sign-off configurations, its pin displacement report (`make pin-displacement-test` passes on the base and fails on seven bad copies), and the hand-off's pin table and DEF for both revisions.
 
 Open (each with its figure in signoff/pending or runs/):
-- The front end of run flow-8: the ECO stage's 372 hold buffers in the north rows where the collector enters left 4,156 routing violations after its first pass and -0.344 ns on the extracted block; sign-off was not run on it (runs/flow-8.rst).
+- The front end of run flow-8: after the ECO stage added 372 hold buffers, most of them in the north 25 um where the collector enters, its routing passes left 4,156 violations after the first pass and -0.344 ns on the extracted block; the cause was not examined, and sign-off was not run on it (runs/flow-8.rst).
 - The slice's congestion: 785 overflow after the tree in run flow-8, at the east end where lane rows drop into FIFO words placed there, and in the southern band between x = 50 and 130 um (runs/slice-place-7.rst). Holding the FIFO in a strip under the SRAMs spread its buses and raised the overflow to 26,894. Routed past the gate, the slice keeps 1,196 violations, and the ECO stage's routing passes stop on register pins without access.
 - The slice's timing: -0.167 ns after the tree on `bc_in_valid` into the FIFO's clock gates (a hold delay cell on the input, and gate clock pins 140 ps early), and -0.290 ns on global-route wires on the serializer's loop, where the free registers' clock arrives 92 ps after the gated ones' (runs/flow-8.rst).
 - The top: routed in run flow-8 on the partitions' early views, -0.209 ns from the slice's miss, and one routing violation, an M3 spacing between a completion relay wire and slice 2's south edge. The ECO passes' script had never freed that net, since it read escaped net names as a Tcl list; with the fix (commit `847f69d`, after flow-8's databases) a pass on a copy freed it, and the rerouted wire ended at the same edge.
