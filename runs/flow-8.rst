@@ -82,7 +82,9 @@ Front end
      - 29
 
 The -50 ps budget shows as -0.049 ns of hold at placement, and the tree stage repaired it.
-The ECO stage then added 372 hold buffers, most of them in the front end's north 25 um where the collector's inputs enter, resized 143 cells, and routed 1,115 nets again; its first routing pass ended with 4,156 violations and read -0.344 ns on the extracted block.
+The ECO stage then added 372 hold buffers, most of them in the front end's north 25 um where the collector's inputs enter, resized 143 cells, and routed 1,115 nets again; its first routing pass ended with 4,156 violations and read -0.344 ns on the extracted block, and its second freed the wires of 1,504 nets and ended with 4,564 violations and -0.345 ns.
+In run flow-7 the same stage rerouted 352 nets and its second pass was clean; why the router does so much worse here was not examined.
+The third pass was still running when this record was written.
 
 Top
 ---

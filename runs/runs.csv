@@ -123,3 +123,7 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 122,flow-8,tarland_lsu,clock tree,-0.251,-0.444,0.003,,,,
 123,flow-8,tarland_lsu,global route,-0.274,-0.576,-0.028,0,,,
 124,flow-8,tarland_lsu,ECO and final (early partition views),-0.209,-0.396,0.001,,1,18279,
+125,flow-8,lsu_frontend,placement,0.002,0.000,-0.049,0,,34461,4934.1
+126,flow-8,lsu_frontend,clock tree,0.008,0.000,0.002,,,,
+127,flow-8,lsu_frontend,global route,-0.027,-0.081,-0.043,0,,,
+128,flow-8,lsu_frontend,ECO (second routing pass),-0.345,-10.645,-0.002,,4564,,

@@ -16,7 +16,7 @@ The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on 
 Run flow-8 (runs/flow-8.rst) rebuilt every level with the scripts of commit `fad573d`; the later commits change documents, the floorplan check and the ECO passes' reading of net names (`847f69d`), which was not yet used in a run of the flow:
 
 - **Slice**: the lane split's broadcast fields now run in the southern band, and the global-route overflow fell from 1,416 to 577 at placement and from 1,672 to 785 after the tree (runs/slice-place-7.rst). It is still above the gate of none. Detailed routing, run past the gate, left 1,196 violations after its capped rounds, the extracted block reads -0.375 ns, and the ECO stage's routing passes stopped on register pins without access, so there is no final slice.
-- **Front end**: it takes the slices' new broadcast pins and holds its collector inputs 50 ps longer for the top's clock derates. Placement, the tree and global routing meet their gates (+0.002 ns placed, 0 overflow), and detailed routing leaves 29 violations, but the ECO stage then added 372 hold buffers, most of them in the north 25 um where the collector enters, and its routing passes left 4,156 violations after the first pass, with -0.344 ns on the extracted block. Why they route so much worse than in flow-7 (352 nets, clean) was not examined, and sign-off was not run on it.
+- **Front end**: it takes the slices' new broadcast pins and holds its collector inputs 50 ps longer for the top's clock derates. Placement, the tree and global routing meet their gates (+0.002 ns placed, 0 overflow), and detailed routing leaves 29 violations, but the ECO stage then added 372 hold buffers, most of them in the north 25 um where the collector enters, and its routing passes left 4,156 violations after the first pass and 4,564 after the second, with -0.345 ns on the extracted block. Why they route so much worse than in flow-7 (352 nets, clean) was not examined, and sign-off was not run on it.
 - **Top**: with the front end holding the collector inputs, hold repair at the tree needs 425 buffers instead of 2,217 and global routing has no overflow (27,105 in flow-7). Routed on the partitions' early views, it reads -0.209 ns, from the slice's own miss on `bc_in_valid` seen through its view, with one routing violation, an M3 spacing to slice 2's south edge that comes back when its net is routed again.
 
 The front end was signed off in run signoff-7 (SIGNOFF PASS, +0.015 ns) on the databases of run flow-7, before the broadcast pins moved. Those databases no longer match the flow.
