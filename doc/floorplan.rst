@@ -333,9 +333,9 @@ The figures come from runs flow-4 and slice-place-5, with scan, and for the top 
      - top-place-3
 
 The slice meets the -0.055 ns placement target since the FIFO keeps a copy of its head pointer for each share of the head word.
-Its overflow lies at the SRAMs' lower edge at the west and east ends and in the southern band below the east inner SRAM (see Track budget).
-The top meets it, and its placement routes without overflow.
-The pictures ``doc/images/<level>_placed.png`` and ``doc/images/<level>_congestion.png`` show each placed partition and its global-route overflow.
+Its overflow lies at the SRAMs' lower edge at the east end and in the southern band between x = 50 and 130 um (see Track budget).
+The top misses it in run flow-8 (-0.089 ns), on the broadcast into the far slices, whose views carry the slice's own miss after its tree, and its placement routes without overflow.
+The pictures ``doc/images/<level>_placed.png`` and ``doc/images/<level>_congestion.png`` show each placed level of run flow-8 and its global-route overflow.
 
 Running the stages
 ------------------
