@@ -388,3 +388,86 @@ proc hang_on_tree_corners {clock items tree_nets buffer_master buffer_delays tol
   }
   return [lmap entry $hung {list [lindex $entry 0] [lindex $entry 8]}]
 }
+
+# Registers behind a clock gate, through the tree's buffers
+proc gated_registers {gate} {
+  set registers [list]
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master_name]} {
+        lappend registers $inst
+      } elseif {[string match BUF* $master_name]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+# Hang the clock gates later, so that their registers meet the free ones
+# The tree builder counts a gate as a sink, and its registers then arrive
+# a gate's delay and more before the registers on the free tree: in run
+# flow-8 the slice's gated registers arrived 50 ps before its free ones
+# on global-route wires, and 92 ps apart on its worst path. Each gate whose
+# registers come earlier than the free registers' mean by more than the
+# tolerance gets a buffer of its own from the tree net that brings them
+# to that mean. The gates' enables gain the same time.
+proc balance_gates {port buffer_master buffer_delay tolerance reach} {
+  set block [ord::get_db_block]
+  lassign [walk_tree $port] tree_nets registers
+  set gated [dict create]
+  set gates [list]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set behind [gated_registers $inst]
+    if {[llength $behind] == 0} {
+      continue
+    }
+    lappend gates [list $inst $behind]
+    foreach register $behind {
+      dict set gated [$register getName] 1
+    }
+  }
+  set free [list]
+  foreach register $registers {
+    if {![dict exists $gated [$register getName]]} {
+      lappend free $register
+    }
+  }
+  if {[llength $free] == 0 || [llength $gates] == 0} {
+    puts "cts: no free registers or no clock gates to balance"
+    return [list]
+  }
+  set free_mean [mean_arrival $free]
+  set items [list]
+  set early 0.0
+  foreach entry $gates {
+    lassign $entry gate behind
+    set gate_arrival [late_arrival "[$gate getName]/CLK"]
+    set behind_mean [mean_arrival $behind]
+    set lag [expr {$free_mean - $behind_mean}]
+    if {$lag > $tolerance} {
+      lappend items [list $gate CLK [expr {$gate_arrival + $lag}]]
+      set early [expr {$early + $lag}]
+    }
+  }
+  puts [format "cts: %d free registers at a mean of %.0f ps; %d of %d clock gates' registers earlier by a mean of %.0f ps" \
+    [llength $free] $free_mean [llength $items] [llength $gates] [expr {[llength $items] > 0 ? $early / [llength $items] : 0.0}]]
+  if {[llength $items] == 0} {
+    return [list]
+  }
+  return [hang_on_tree $items $tree_nets $buffer_master $buffer_delay $tolerance $reach]
+}

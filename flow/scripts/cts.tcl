@@ -55,6 +55,18 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 # legalizer's reach of a free site (DPL-0036 on one leaf buffer).
 puts "cts: [clear_sram_halos] tree buffers moved out of the SRAM halos"
 
+# Balance the slice's clock gates against its free registers
+# See balance_gates in clock_hang.tcl. The front end met its tree's
+# timing without it (run flow-8), and its tree is left as it was.
+if {$level eq "lsu_slice"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set balanced [balance_gates clk BUFx4_ASAP7_75t_L 20.0 8.0 60.0]
+  puts "cts: [llength $balanced] clock gates hung later"
+}
+
 # Hang each SRAM on a buffer of its own, a little ahead of the registers
 # A register leaf reached the SRAM's clock pin over 67 to 77 um, so the
 # SRAMs were clocked late and their inputs drew 6,154 hold buffers. The
@@ -94,8 +106,15 @@ puts [format "cts: WNS %.3f ns, hold %.3f ns before repair" [expr {[sta::time_st
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 50 -skip_last_gasp
+# In the slice, hold repair may not spend setup: in run flow-8 it put an
+# 80 ps delay cell on bc_in_valid ahead of the FIFO's gates, which then
+# missed setup by 167 ps. What it leaves is repaired after routing.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+if {$level eq "lsu_slice"} {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+} else {
+  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
+}
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
