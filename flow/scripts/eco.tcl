@@ -198,6 +198,18 @@ puts "eco: [array size rerouted] nets to route again, $new_nets of them new, wir
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: incremental global route done"
 
+# Route every net globally again
+# The incremental route keeps every unchanged net's route, and in run
+# flow-8 it squeezed the new nets of the front end and the slice into
+# full gcells and ended with overflow (GRT-0115). On its guides the front
+# end's detailed route, every wire destroyed, still had 6,904 violations
+# after four rounds, where the routing stage's, on a global route without
+# overflow, had 29. The first routing pass routes every net anew, so the
+# guides of the unchanged nets are made again with the new cells too.
+pin_access
+global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $report_dir/eco_congestion_full.rpt
+puts "eco: full global route done"
+
 # Write the block for its detailed route
 # The router runs in sessions of its own. Run in this one, after the
 # edits, it left 1,337 violations on the front end, and in a session of
