@@ -161,51 +161,42 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [array size touched] cells changed or moved, $moved of them unchanged"
 
-# Destroy the wires of every net whose pins changed or moved
-# The repairs have already removed the wires of every net that they
-# edited, those of the moves that they tried and took back included, so
-# this catches what is left.
-set destroyed 0
-set new_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists pins_before($name)]} {
-    incr new_nets
-    set dirty 1
-  } else {
-    set dirty [expr {[net_pins $net] ne $pins_before($name)}]
-    foreach iterm [$net getITerms] {
-      if {$dirty} {
-        break
-      }
-      set dirty [info exists touched([[$iterm getInst] getName])]
-    }
-  }
-  if {$dirty && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  if {[$net getWire] eq "NULL" && ![info exists unrouted_before($name)]} {
-    set rerouted($name) 1
-  }
-}
-puts "eco: [array size rerouted] nets to route again, $new_nets of them new, wires of $destroyed destroyed here"
-
-# Route the changed nets globally
+# Close the incremental global route that the repairs worked on
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 puts "eco: incremental global route done"
 
-# Route every net globally again
+# Route every net again, globally first
 # The incremental route keeps every unchanged net's route, and in run
 # flow-8 it squeezed the new nets of the front end and the slice into
 # full gcells and ended with overflow (GRT-0115). On its guides the front
 # end's detailed route, every wire destroyed, still had 6,904 violations
 # after four rounds, where the routing stage's, on a global route without
-# overflow, had 29. The first routing pass routes every net anew, so the
-# guides of the unchanged nets are made again with the new cells too.
+# overflow, had 29. A global route called with the wires in place routes
+# only the nets without them and counts the others' wires as used, so
+# every signal wire is destroyed first, and the routing passes route
+# every net on the new guides.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+set new_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![info exists unrouted_before($name)]} {
+    set rerouted($name) 1
+  }
+  if {![info exists pins_before($name)]} {
+    incr new_nets
+  }
+}
+puts "eco: wires of all $cleared routed signal nets destroyed, [array size rerouted] nets to route, $new_nets of them new"
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $report_dir/eco_congestion_full.rpt
 puts "eco: full global route done"

@@ -21,32 +21,11 @@ foreach line [split [string trim [read $metrics_file]] \n] {
 }
 close $metrics_file
 
-# First pass: route every signal net again, on the guides
-# The repairs' new and moved cells land among wires that the router keeps
-# in place for its first rounds, and an incremental route of run flow-8
-# made 15,216 violations in its first round on the front end (29 before
-# the edits) and left 4,156 after 13 rounds in 64 minutes; on the slice
-# it stopped on pins without access (DRT-1231) on nets that kept their
-# wires. Every signal wire is destroyed instead, and the global routes of
-# the routing stage and of the repairs guide a full route.
-if {$pass == 1} {
-  set freed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr freed
-  }
-  set metric(nets_rerouted) [expr {$metric(nets_rerouted) + $freed}]
-  puts "eco: pass 1, wires of all $freed routed signal nets destroyed"
-}
-
 # Free the nets of the violations that the pass before left
 # Most of them lie between a rerouted net and an unchanged one, which the
 # router keeps in place for its first three rounds. On the front end, 726
 # nets named in 1,337 violations routed clean in one more pass.
-if {$pass > 1 && [file exists $drc_file]} {
+if {[file exists $drc_file]} {
   set text [read [open $drc_file]]
   set drc [regexp -all -line {^violation type:} $text]
   if {$drc == 0} {
@@ -74,9 +53,10 @@ if {$pass > 1 && [file exists $drc_file]} {
 }
 
 # Route in detail, with the rounds capped
-# On a routed block the router's first three rounds route only the nets
-# without wires and leave every other net alone, so the later passes get
-# three rounds more than the routing stage, and the first pass as many.
+# The ECO stage leaves every net without wires for the first pass. On a
+# routed block the router's first three rounds route only the nets
+# without wires and leave every other net alone, so every pass gets three
+# rounds more than the routing stage.
 set rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 10}]
 set_routing_layers -signal M2-$top_layer
 set route_log ""
