@@ -129,24 +129,38 @@ foreach inst [$block getInsts] {
 set removed [expr {[array size master_before] + $added - $present}]
 puts "eco: $added cells added, $resized resized, $removed removed"
 
-# Legalize the new and resized cells alone
-# Every other placed cell is locked for the legalizer and placed again
-# after it, so that its wires stay where they are.
+# Legalize the changes, with the clock tree and its sinks locked
+# Every signal net is routed again below, but the clock nets keep their
+# wires: routed anew in run flow-9, the top's long clock hangs came out
+# differently and its port registers missed hold by 47 ps at FF after a
+# clean route. Cells on a clock net are therefore locked for the
+# legalizer and placed again after it. The other unchanged cells may
+# move, so that the new cells find sites beside the pins they serve: with
+# every unchanged cell locked, the front end's 372 hold buffers landed up
+# to 19.9 um away in its full north rows, and its global route there
+# overflowed (2,376, against none before the edits).
 set locked [list]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists changed([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      break
+    }
   }
 }
-puts "eco: [llength $locked] unchanged cells locked"
+puts "eco: [llength $locked] cells on clock nets locked"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
 global_connect
-puts "eco: new and resized cells legalized, the others placed again"
+puts "eco: changes legalized, the clock tree's cells placed again"
 
 # Find the cells that changed or moved
 set moved 0
@@ -174,10 +188,10 @@ puts "eco: incremental global route done"
 # overflow, had 29. A global route called with the wires in place routes
 # only the nets without them and counts the others' wires as used, so
 # every signal wire is destroyed first, and the routing passes route
-# every net on the new guides.
+# every net on the new guides. The clock nets keep theirs (see above).
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
   odb::dbWire_destroy [$net getWire]
@@ -186,7 +200,7 @@ foreach net [$block getNets] {
 set new_nets 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
     continue
   }
   if {![info exists unrouted_before($name)]} {
@@ -196,7 +210,7 @@ foreach net [$block getNets] {
     incr new_nets
   }
 }
-puts "eco: wires of all $cleared routed signal nets destroyed, [array size rerouted] nets to route, $new_nets of them new"
+puts "eco: wires of all $cleared routed signal nets but the clock's destroyed, [array size rerouted] nets to route, $new_nets of them new"
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $report_dir/eco_congestion_full.rpt
 puts "eco: full global route done"
