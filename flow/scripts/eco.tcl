@@ -134,14 +134,16 @@ puts "eco: $added cells added, $resized resized, $removed removed"
 # wires: routed anew in run flow-9, the top's long clock hangs came out
 # differently and its port registers missed hold by 47 ps at FF after a
 # clean route. Cells on a clock net are therefore locked for the
-# legalizer and placed again after it. The other unchanged cells may
+# legalizer and placed again after it, unless the repairs changed them
+# (a register sized up overlapped its locked neighbour, DPL-0033), and a
+# clock net that reaches a changed cell is routed again. The other cells may
 # move, so that the new cells find sites beside the pins they serve: with
 # every unchanged cell locked, the front end's 372 hold buffers landed up
 # to 19.9 um away in its full north rows, and its global route there
 # overflowed (2,376, against none before the edits).
 set locked [list]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED" || [info exists changed([$inst getName])]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -188,11 +190,26 @@ puts "eco: incremental global route done"
 # overflow, had 29. A global route called with the wires in place routes
 # only the nets without them and counts the others' wires as used, so
 # every signal wire is destroyed first, and the routing passes route
-# every net on the new guides. The clock nets keep theirs (see above).
+# every net on the new guides. The clock nets keep theirs, but for those
+# that reach a changed or moved cell (see above).
 set cleared 0
+set clock_cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    set reached 0
+    foreach iterm [$net getITerms] {
+      if {[info exists touched([[$iterm getInst] getName])]} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      continue
+    }
+    incr clock_cleared
   }
   odb::dbWire_destroy [$net getWire]
   incr cleared
@@ -210,7 +227,7 @@ foreach net [$block getNets] {
     incr new_nets
   }
 }
-puts "eco: wires of all $cleared routed signal nets but the clock's destroyed, [array size rerouted] nets to route, $new_nets of them new"
+puts "eco: wires of $cleared routed signal nets destroyed, $clock_cleared of them clock nets to changed cells, [array size rerouted] nets to route, $new_nets of them new"
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose -congestion_report_file $report_dir/eco_congestion_full.rpt
 puts "eco: full global route done"
