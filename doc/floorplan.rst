@@ -334,7 +334,7 @@ The figures come from runs flow-4 and slice-place-5, with scan, and for the top 
 
 The slice meets the -0.055 ns placement target since the FIFO keeps a copy of its head pointer for each share of the head word.
 Its overflow lies at the SRAMs' lower edge at the east end and in the southern band between x = 50 and 130 um (see Track budget).
-The top misses it in run flow-8 (-0.089 ns), on the broadcast into the far slices, whose views carry the slice's own miss after its tree, and its placement routes without overflow.
+The top missed it in run flow-8 (-0.089 ns), on the broadcast into the far slices, whose views carry the slice's own miss after its tree; with the slice's tree of run flow-9 it meets it (+0.091 ns), and its placement routes without overflow.
 The pictures ``doc/images/<level>_placed.png`` and ``doc/images/<level>_congestion.png`` show each placed level of run flow-8 and its global-route overflow.
 
 Running the stages
@@ -364,6 +364,9 @@ A gate's clock pin sits high in the tree while its flops, which also launch its 
 With copies the loss was 110 ps in the front end and 150 ps in the slice, and the enable nets are repaired after the copies are made (``runs/flow-1.rst``).
 The tree balances buffer levels between gated and free branches (``-balance_levels``, which this OpenROAD reports as obsolete, CTS-0132).
 The tree builder puts every clock gate's clock pin on the tree it keeps for macros ("clock net clk for macros has 128 sinks" in the slice, 136 in the front end, CTS-0011) and the registers on a second tree, and balances the two coarsely; that is where the gates' early clock comes from.
+In the slice, ``balance_gates`` (``flow/scripts/clock_hang.tcl``) then hangs every gate whose registers arrive more than 8 ps before the free registers' mean on a BUFx4 of its own, from the tree net that brings them to that mean: 45 of 136 gates in run flow-9, by a mean of 28 ps at the tree's estimate.
+On global-route wires the free registers still come 26 ps after the gated ones, against 7 ps at that estimate (``runs/flow-9.rst``), so the balance is only as good as the tree stage's estimate of the clock's wires.
+The slice's hold repair at the tree may not spend setup; in run flow-8 it had put an 80 ps delay cell on ``bc_in_valid``.
 
 The tree builder puts each buffer at the centre of its sinks, which can lie over an SRAM or in the gap between the inner pair, beyond the legalizer's reach of a free site (``DPL-0036`` in run slice-place-5).
 The stage therefore moves every tree buffer out of the SRAM halos, with the same step that global placement uses, before anything is legalized.
@@ -382,6 +385,8 @@ Hold repair may use the delay cells HB1xp67 to HB4xp67, which the platform bars 
 
    LEVEL=lsu_slice BUILD_DIR=build/lsu_slice/base FLOW_SCRIPTS=flow/scripts SDC_FILE=flow/sdc/lsu_slice.sdc \
      VIEW_CORNER=slow OUT=clock_slow.txt openroad -no_init -exit scripts/clock_report.tcl
+
+``DB`` names another database, ``SPEF`` reads its extracted wires, and ``PARASITICS=global_route`` estimates the wires on a routed database's global routes, as the global-route stage does.
 
 Port registers are those that a timed path joins to a port; the port budgets count from the mean of all registers, and the specification allows port registers 5% of the period (56 ps) from it.
 The table gives the latency at SS of run flow-4's trees, as the midpoint of the early and late arrival of the rising edge:
@@ -457,8 +462,9 @@ It takes the tree's wide-wire rules off the clock nets first, because on any ove
 The cap is 3 rounds for each partition and 5 for the top (``ROUTE_ROUNDS`` overrides them all), because the slice's first round alone took 24 minutes and left 52,699 violations, and the front end's took about 30 minutes at four threads.
 The ECO stage then repairs the routed block on its extracted wires and routes the changes.
 ``flow/scripts/extract.tcl`` extracts the routed block in a session of its own, and ``flow/scripts/eco.tcl`` repairs slew and capacitance with a margin of 20% and 10%, setup with the larger scan flops allowed, and hold with the delay cells.
-It then legalizes only the new and resized cells, with every other cell locked, and routes the changed nets globally.
-``flow/scripts/eco_route.tcl`` routes them in detail in up to three passes of their own sessions, each of which first destroys the wires of the nets that the pass before left in a violation or on a pin without access (DRT-1231).
+Where a collector input buffer misses hold and has 100 ps of setup to spare, it first becomes an HB4xp67 delay cell (185 of the front end's 1,146 in run flow-9), so that hold repair adds fewer cells to the front end's full north rows.
+It then legalizes the changes with every unchanged cell on a clock net locked, destroys the wires of every signal net (and of the clock nets that reach a changed or moved cell), and routes every net globally again: an incremental route kept the unchanged nets' routes and overflowed where the new cells went (``GRT-0115``), and the clock nets keep their wires because, routed anew, the top's long clock hangs came out differently and missed hold by 47 ps.
+``flow/scripts/eco_route.tcl`` routes in detail in up to three passes of their own sessions, the first one every net, each later one after destroying the wires of the nets that the pass before left in a violation or on a pin without access (DRT-1231).
 The router misread a block that had been extracted, or edited, in the same session (591,091 violations a third of the way into its first round), which is why each step has its own session.
 ``flow/scripts/final.tcl`` fills the empty sites with decaps and fillers, connects every supply, writes the database, DEF and netlist, and extracts parasitics with the kit's rules.
 The GDS is streamed by KLayout from the DEF with the cells' layouts merged (and, at the top, the partitions'), and each partition's abstract and three Liberty views (slow, typical, fast) are written in one session per corner from the SDC without driving cells.

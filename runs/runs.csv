@@ -127,3 +127,12 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 126,flow-8,lsu_frontend,clock tree,0.008,0.000,0.002,,,,
 127,flow-8,lsu_frontend,global route,-0.027,-0.081,-0.043,0,,,
 128,flow-8,lsu_frontend,ECO (second routing pass),-0.345,-10.645,-0.002,,4564,,
+129,flow-9,lsu_slice,clock tree,-0.113,-15.748,0.004,,,,
+130,flow-9,lsu_slice,global route,-0.211,-49.898,-0.023,772,,,
+131,flow-9,lsu_slice,detailed route (three capped rounds),-0.309,-82.546,-0.021,,1696,,
+132,flow-9 trial A,lsu_slice,global route (gate copies balanced together),-0.207,-53.334,-0.028,737,,,
+133,flow-9,tarland_lsu,placement,0.091,0.000,-0.024,0,,16438,2803.2
+134,flow-9,tarland_lsu,clock tree,-0.048,-0.060,0.004,,,,
+135,flow-9,tarland_lsu,global route,-0.055,-0.334,-0.027,0,,,
+136,flow-9,tarland_lsu,ECO and final (early partition views),-0.067,-0.126,-0.021,,0,18465,
+137,flow-9,lsu_frontend,ECO (first routing pass),-0.005,-0.015,-0.007,995,1325,,

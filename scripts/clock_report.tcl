@@ -15,10 +15,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Estimate the wires, or read the extracted ones
+# PARASITICS=global_route estimates them on a routed database's global
+# routes, as the flow's global-route stage does.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "global_route"} {
+  estimate_parasitics -global_routing
+} elseif {[info exists ::env(PARASITICS)]} {
+  error "clock_report: PARASITICS is global_route or unset, not $::env(PARASITICS)"
 } else {
   estimate_parasitics -placement
 }
