@@ -47,6 +47,12 @@ Slice
    * - ECO stage: extracted block after the first pass (ns)
      - 
      - -0.196, hold -0.008 at FF, 79 slew misses
+   * - ECO stage: second and third passes (nets freed; violations after each round)
+     - 
+     - 169; 1,590 ... 158. 110; 1,019, 319, 268, 216, 179, 158, 125
+   * - Final stage
+     - no final database
+     - -0.197 ns, TNS -51.5 ns, hold -0.011 ns, 38,909 cells (2,456 SLVT), 125 routing violations
 
 The gate balance (``balance_gates`` in ``clock_hang.tcl``) found 563 free registers at a mean of 952 ps at the tree's estimate, and 45 of the 136 gates whose registers came earlier by more than 8 ps (by a mean of 28 ps).
 It hung those 45 on buffers of their own, and the tree stage's worst slack went from -0.167 to -0.113 ns, still on ``bc_in_valid`` into the FIFO's gates, now without a delay cell on the input.
@@ -83,7 +89,8 @@ The ECO stage repaired the extracted block (-0.309 ns) with 1,000 new cells and 
 Its new global route overflowed by 1,108, against 772 at the routing stage, and its first routing pass went from 26,940 violations to 225 in seven rounds, where the routing stage's capped rounds had ended at 1,696.
 Extracted, the block then reads -0.196 ns, now on the serializer's loop from ``u_serializer.pending`` to itself (``pending[241]`` to ``pending[209]``): the lowest pending lane of each bank, its row, the compare of every lane's row against it, and the 256-bit test for the last group, all in one cycle.
 That loop, and not the clock, is what the slice's setup now waits on.
-The later passes were still running when this record was written.
+Its second and third passes freed the nets of the violations left before them and ended at 158 and 125; the final stage then wrote the slice's first final database since run flow-2 (-0.197 ns, hold -0.011 ns, 125 routing violations).
+The slice was not signed off in this run.
 
 Front end
 ---------
@@ -169,5 +176,5 @@ Noticed and left
 - The front end's north-east corner is where both its global and its detailed route fail after the ECO stage's edits (the violations name ``col_offset`` nets and the skid's gated clocks). Read on the ECO stage's database, the corner from x = 80 um to the east edge (106.5 um) and y = 78 to 92 um holds 2,102 cells: 719 hold cells, 428 skid registers, 291 input buffers, 109 clock cells and 555 others. 280 of the collector's pins enter it from the north, and the 564 east broadcast pins lie below it on the east edge. A placement that spreads the skid, or a pin order that moves part of the collector west, was not tried.
 - The top's ``lrq_word`` port registers sit 100 ps apart in clock at FF, on the long hangs of the top's tree; the ECO stage repairs their hold on estimates, and nothing repairs hold after its full reroute.
 - The slice's serializer loop is a one-cycle loop of about 1.1 ns; closing it needs a change of the serializer's RTL, with the bench, mutants and equivalence run again, which this run did not attempt.
-- The slice's ECO stage ran with the scripts of ``506bda4``. The collector step of ``4db7eaa`` finds no candidate in a block without collector ports, so the slice's stage key was not rerun for it.
+- The slice's ECO stage ran with the scripts of ``506bda4``. The collector step of ``4db7eaa`` finds no candidate in a block without collector ports (the slice has none), so the slice's ECO, final and views keys were moved to the new scripts' by hand, as the front end's tree keys were. A make started for the slice's GDS before that re-extracted ``9_route.spef`` and began the ECO stage again, and was stopped; it had deleted the pass-3 routing report (``reports/eco_drc.rpt``) and written nothing else.
 

@@ -136,3 +136,4 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 135,flow-9,tarland_lsu,global route,-0.055,-0.334,-0.027,0,,,
 136,flow-9,tarland_lsu,ECO and final (early partition views),-0.067,-0.126,-0.021,,0,18465,
 137,flow-9,lsu_frontend,ECO (first routing pass),-0.005,-0.015,-0.007,995,1325,,
+138,flow-9,lsu_slice,ECO and final (third routing pass),-0.197,-51.497,-0.011,1108,125,38909,
