@@ -54,7 +54,7 @@ Slice
      - no final database
      - -0.197 ns, TNS -51.5 ns, hold -0.011 ns, 38,909 cells (2,456 SLVT), 125 routing violations
 
-The gate balance (``balance_gates`` in ``clock_hang.tcl``) found 563 free registers at a mean of 952 ps at the tree's estimate, and 45 of the 136 gates whose registers came earlier by more than 8 ps (by a mean of 28 ps).
+The gate balance (``balance_gates`` in ``clock_hang.tcl``) found 563 free registers at a mean late arrival of 952 ps at the tree's estimate (counted as its log counts it, with the input's source latency), and 45 of the 136 gates whose registers came earlier by more than 8 ps (by a mean of 28 ps).
 It hung those 45 on buffers of their own, and the tree stage's worst slack went from -0.167 to -0.113 ns, still on ``bc_in_valid`` into the FIFO's gates, now without a delay cell on the input.
 On global-route wires the serializer's loop is again the worst path (-0.211 ns), from ``u_fifo.head_copy`` at 442 ps of clock to ``u_serializer.pending`` at 358 ps.
 ``scripts/clock_report.tcl`` (which now also takes ``PARASITICS=global_route``) read the registers' clock latency at SS, the midpoint of the early and late arrival, on the tree's database and on the global route's:
@@ -90,7 +90,7 @@ Its new global route overflowed by 1,108, against 772 at the routing stage, and 
 Extracted, the block then reads -0.196 ns, now on the serializer's loop from ``u_serializer.pending`` to itself (``pending[241]`` to ``pending[209]``): the lowest pending lane of each bank, its row, the compare of every lane's row against it, and the 256-bit test for the last group, all in one cycle.
 That loop, and not the clock, is what the slice's setup now waits on.
 Its second and third passes freed the nets of the violations left before them and ended at 158 and 125; the final stage then wrote the slice's first final database since run flow-2 (-0.197 ns, hold -0.011 ns, 125 routing violations).
-The slice was not signed off in this run.
+Sign-off on it is run signoff-8 (SIGNOFF FAIL: -0.197 ns, hold -0.009 ns, 34 shorts, 7.41% IR drop; runs/signoff-8.rst).
 
 Front end
 ---------
