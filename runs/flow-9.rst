@@ -134,7 +134,8 @@ The hold misses come from the collector: its skid registers' gates arrive 33 ps 
 The hold buffers that the ECO stage adds there, with every unchanged cell locked, landed up to 19.9 um from their pins.
 
 With the delay cells the ECO stage's hold buffers fell from 372 to 198, and the overflow of its global route from 2,150 to 995, but every one of the first pass's 1,325 violations lies in the north-east corner, x = 80 to 110 um and y = 80 to 90 um (830 of them in the 10 um square at x = 90 um), where the overflow is.
-The second pass freed the wires of 512 nets named in them; it and the third were still running when this record was written.
+The second pass freed the wires of 512 nets named in them and ended at 1,383, and the third freed 555 and ended at 1,432 (3,244, 1,885, 1,634, 1,535, 1,521, 1,462, 1,432 in its rounds): the passes do not converge there.
+The final database reads -0.005 ns, TNS -0.015 ns, hold -0.006 ns at FF, 39,636 cells (398 SLVT) and 1,432 routing violations; it was not signed off.
 
 A trial in a clone gave the front end's tree-stage hold repair a margin of 45 ps instead of 5: it inserted 11,291 hold buffers and left -0.186 ns of setup, and was stopped.
 

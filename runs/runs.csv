@@ -137,3 +137,4 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 136,flow-9,tarland_lsu,ECO and final (early partition views),-0.067,-0.126,-0.021,,0,18465,
 137,flow-9,lsu_frontend,ECO (first routing pass),-0.005,-0.015,-0.007,995,1325,,
 138,flow-9,lsu_slice,ECO and final (third routing pass),-0.197,-51.497,-0.011,1108,125,38909,
+139,flow-9,lsu_frontend,ECO and final (third routing pass),-0.005,-0.015,-0.006,995,1432,39636,

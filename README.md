@@ -13,19 +13,19 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 
 The design is **not signed off**: no level passes sign-off at this commit.
 The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures stand in the table below where no later run measured them. The slice alone went through sign-off again in run signoff-8 (runs/signoff-8.rst), on its final database of run flow-9.
-Run flow-9 (runs/flow-9.rst) rebuilt the slice from its tree, the front end from its ECO stage and the top from its floorplan, with the scripts of this commit (the slice's ECO stage with those of `506bda4`; the step added after it finds nothing to do in the slice, which has no collector port). The slice reached its final stage; when this README was written the front end's ECO routing passes were still running, so it has no final database of this run:
+Run flow-9 (runs/flow-9.rst) rebuilt the slice from its tree, the front end from its ECO stage and the top from its floorplan, with the scripts of this commit (the slice's ECO stage with those of `506bda4`; the step added after it finds nothing to do in the slice, which has no collector port). The slice and the front end reached their final stage:
 
 - **Slice**: its tree hangs 45 of its 136 clock gates later, to meet the free registers, and its hold repair may no longer spend setup. The tree stage ends at -0.113 ns (-0.167 in flow-8), global routing at -0.211 ns (-0.290) with 772 overflow (785), and the extracted routed block at -0.309 ns (-0.375). The ECO stage now routes every signal net again on a new global route. Its three passes left 225, 158 and 125 violations (1,696 after the routing stage's capped rounds), and the final database reads -0.197 ns with -0.011 ns of hold, on the serializer's loop from `u_serializer.pending` to itself. Sign-off (run signoff-8) reads -0.197 ns, hold -0.009 ns, 34 shorts and 7.41% IR drop: SIGNOFF FAIL, with every failing check but the unrecorded figures on the pending list.
-- **Front end**: its stages up to detailed routing are those of flow-8, since its tree came out byte for byte the same. The ECO stage now makes 185 collector input buffers delay cells, so hold repair adds 198 buffers, not 372. Its full global route still overflows by 995, all in the north-east corner where the collector enters. The first routing pass left 1,325 violations there, and the block reads -0.005 ns, with -0.007 ns of hold at FF.
+- **Front end**: its stages up to detailed routing are those of flow-8, since its tree came out byte for byte the same. The ECO stage now makes 185 collector input buffers delay cells, so hold repair adds 198 buffers, not 372. Its full global route still overflows by 995, all in the north-east corner where the collector enters. Its three routing passes left 1,325, 1,383 and 1,432 violations there, and the final database reads -0.005 ns with -0.006 ns of hold at FF. It was not signed off.
 - **Top**: routed on the partitions' early views, it reads -0.067 ns (-0.209 in flow-8) with 0 routing violations, since the slice's smaller miss on `bc_in_valid` shows through its view. Hold is -0.021 ns at FF, between its `lrq_word` port registers, whose clocks lie 100 ps apart. After its full reroute no repair runs.
 
 The front end was signed off in run signoff-7 (SIGNOFF PASS, +0.015 ns) on the databases of run flow-7, before the broadcast pins moved. Those databases no longer match the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | `lsu_frontend` -0.005 ns extracted after the ECO stage's first routing pass with 1,325 violations (open; +0.015 ns in sign-off of flow-7, before the pins moved); `lsu_slice` -0.197 ns on its final database with 125 routing violations (open); top -0.067 ns after its ECO stage on the partitions' early views (open); sign-off of the slice -0.197 ns (signoff-8, on flow-9), last sign-off of the top -0.542 ns | flow-9; signoff-7; signoff-8; signoff-1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | `lsu_frontend` -0.005 ns on its final database with 1,432 routing violations (open; +0.015 ns in sign-off of flow-7, before the pins moved); `lsu_slice` -0.197 ns on its final database with 125 routing violations (open); top -0.067 ns after its ECO stage on the partitions' early views (open); sign-off of the slice -0.197 ns (signoff-8, on flow-9), last sign-off of the top -0.542 ns | flow-9; signoff-7; signoff-8; signoff-1 |
 | Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` -0.001 ns, `lsu_frontend` +0.002 ns (flow-8's placements, kept in flow-9); `tarland_lsu` +0.091 ns | flow-8; flow-9 |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | top -0.021 ns at FF after its ECO stage (open); `lsu_frontend` -0.007 ns at FF after the ECO stage's first routing pass, `lsu_slice` -0.009 ns at SS in sign-off (open) | flow-9; signoff-8 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | top -0.021 ns at FF after its ECO stage (open); `lsu_frontend` -0.006 ns at FF on its final database, `lsu_slice` -0.009 ns at SS in sign-off (open) | flow-9; signoff-8 |
 | Instructions per cycle, conflict-free | >= 1.0 | 1.000 | bench `test=workload` |
 | Bank requests per cycle, conflict-free | >= 32 | 32.0 | bench `test=workload` |
 | Acceptance to first bank request | <= 8 cycles | 7 | bench `test=workload`, sign-off goal |
@@ -35,7 +35,7 @@ The front end was signed off in run signoff-7 (SIGNOFF PASS, +0.015 ns) on the d
 | Outline | about 8:1 | 896.994 x 108.840 um, 8.24:1 | flow-8 floorplan (top) |
 | Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | top 97,629, slice 16,563, front end 10,044 um2 | flow-8 floorplan; signoff-7 |
 | Global route overflow | none | top 0; `lsu_frontend` 0 at its global-route stage and 995 in the ECO stage's global route (open); `lsu_slice` 772 after the tree and 1,108 in the ECO stage's (open) | flow-9 |
-| Detailed routing violations | none | top 0 after its ECO stage; `lsu_slice` 125 on its final database and `lsu_frontend` 1,325 after the ECO stage's first routing pass (open) | flow-9 |
+| Detailed routing violations | none | top 0 after its ECO stage; `lsu_slice` 125 and `lsu_frontend` 1,432 on their final databases (open) | flow-9 |
 | Static IR drop | <= 2% | `lsu_frontend` passes (signoff-7); slice 7.41% on VDD at the SRAMs (open, signoff-8) and the top passes (signoff-1) (estimates, typical-only SRAM model) | signoff-7; signoff-8; signoff-1 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
 | Full scan | every flop | every chain shifts through in simulation on the final netlists of flow-7 (front end) and flow-2 (the others); not run on flow-8 | flow-7; signoff-1 |
@@ -60,7 +60,7 @@ Closed:
 - Revision B's sign-off configurations, its pin displacement report (`make pin-displacement-test` passes on the base and fails on seven bad copies), and the hand-off's pin table and DEF for both revisions.
 
 Open (each with its figure in signoff/pending or runs/):
-- The front end's north-east corner: its ECO stage's global route overflows by 995 there (x = 80 to 110 um, y = 80 to 90 um), where the collector's inputs, their 3,568 tree-stage hold buffers and the skid's 2,290 registers lie, and its first routing pass left 1,325 violations there. The skid's gates come 33 ps later on routed wires than at the tree's estimate, which leaves hold misses there for the ECO stage (runs/flow-9.rst). Sign-off was not run on it.
+- The front end's north-east corner: its ECO stage's global route overflows by 995 there (x = 80 to 110 um, y = 80 to 90 um), where the collector's inputs, their 3,568 tree-stage hold buffers and the skid's 2,290 registers lie, and its three routing passes left 1,325, 1,383 and 1,432 violations there. The skid's gates come 33 ps later on routed wires than at the tree's estimate, which leaves hold misses there for the ECO stage (runs/flow-9.rst). Sign-off was not run on it.
 - The slice's congestion: 772 overflow after the tree in run flow-9, at the east end where lane rows drop into FIFO words, and in the southern band between x = 50 and 130 um (runs/slice-place-7.rst). Holding the FIFO in a strip under the SRAMs spread its buses and raised the overflow to 26,894. The ECO stage's routing passes left 125 violations on its final database.
 - The slice's timing: -0.197 ns on its final database of run flow-9, on the serializer's loop from `u_serializer.pending` to itself. This is its lowest-lane search, row select, row compare and the 256-bit last-group test in one cycle, about 1.1 ns of logic and wire. On global-route wires the loop also loses the gap between the free and the gated registers' clocks, 26 ps where the tree stage's estimate had 7 (runs/flow-9.rst).
 - The top: routed in run flow-9 on the partitions' early views, -0.067 ns from the slice's miss on `bc_in_valid` seen through its view, and -0.021 ns of hold at FF between `lrq_word` port registers whose clocks lie 100 ps apart, left after the ECO stage's full reroute.
