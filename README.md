@@ -38,7 +38,7 @@ The front end was signed off in run signoff-7 (SIGNOFF PASS, +0.015 ns) on the d
 | Detailed routing violations | none | top 0 after its ECO stage; `lsu_slice` 125 and `lsu_frontend` 1,432 on their final databases (open) | flow-9 |
 | Static IR drop | <= 2% | `lsu_frontend` passes (signoff-7); slice 7.41% on VDD at the SRAMs (open, signoff-8) and the top passes (signoff-1) (estimates, typical-only SRAM model) | signoff-7; signoff-8; signoff-1 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
-| Full scan | every flop | every chain shifts through in simulation on the final netlists of flow-7 (front end) and flow-2 (the others); not run on flow-8 | flow-7; signoff-1 |
+| Full scan | every flop | every chain shifts through in simulation on the final netlists of flow-7 (front end) and flow-2 (the others); the project's shift simulation was not run on the netlists of flow-8 or flow-9 | flow-7; signoff-1 |
 | No control output unknown after reset | none | none (four-state reset check) | CI trial on `cc69455` |
 
 The cell target is corrected to the synthesized counts: with `PENDING_ENTRIES` = 4, at the top of its range, the synthesized levels hold about 155,000 cells, and the requirements' 126,000 was planned for fewer entries.
