@@ -11,6 +11,63 @@ set sram_clock_lead 30.0
 # three BUFx2 on an input that needs 20 to 40 ps.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Make collector input buffers delay cells where hold misses
+# The front end's collector inputs carry a -50 ps minimum delay. An
+# HB4xp67 in place of such a BUFx2 gives about 20 ps at FF in the same
+# place; it is taken only with the given setup slack, in ps, at the
+# buffer. Only a port buffer (buffer_ports names them input*) behind a
+# collector port, directly or through delay cells, is a candidate: the
+# top's are delay cells from its tree stage on, and the slice has no
+# collector. Returns the number swapped and the number of candidates.
+proc collector_port_behind {inst} {
+  for {set step 0} {$step < 4} {incr step} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match HB* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+proc collector_delay_cells {min_setup} {
+  set block [ord::get_db_block]
+  set candidates [list]
+  foreach inst [$block getInsts] {
+    if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] \
+        && [string match col_* [collector_port_behind $inst]]} {
+      lappend candidates $inst
+    }
+  }
+  set swapped [list]
+  if {[llength $candidates] > 0} {
+    set delay_buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    foreach inst $candidates {
+      set pin [get_pins [$inst getName]/Y]
+      if {[get_property $pin slack_min] < 0 && [get_property $pin slack_max] > $min_setup} {
+        lappend swapped $inst
+      }
+    }
+    # The nets stay as they are, so their parasitics still hold
+    foreach inst $swapped {
+      $inst swapMaster $delay_buffer
+    }
+  }
+  return [list [llength $swapped] [llength $candidates]]
+}
+
 # Late arrival at a pin, in ps
 proc late_arrival {pin_name} {
   set vertex [lindex [sta::Pin_vertices [get_pins $pin_name]] 0]

@@ -106,6 +106,15 @@ puts [format "cts: WNS %.3f ns, hold %.3f ns before repair" [expr {[sta::time_st
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 10 -repair_tns 0 -max_passes 50 -skip_last_gasp
+# The front end's collector input buffers become delay cells first, where
+# hold misses and setup allows (collector_delay_cells in clock_hang.tcl).
+# In run flow-9 hold repair gave 811 of its 1,146 collector inputs three
+# buffers and 334 two, 3,568 in all, each beside its input buffer, and
+# they filled the north rows, which hold the skid's registers too, from
+# 57% to 95% of their area; its ECO stage's global route then overflowed
+# there.
+set swapped [collector_delay_cells 100.0]
+puts "cts: [lindex $swapped 0] of [lindex $swapped 1] collector input buffers made delay cells"
 # In the slice, hold repair may not spend setup: in run flow-8 it put an
 # 80 ps delay cell on bc_in_valid ahead of the FIFO's gates, which then
 # missed setup by 167 ps. What it leaves is repaired after routing.

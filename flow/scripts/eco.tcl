@@ -105,61 +105,14 @@ set_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 puts "eco: setup repair done"
 
 # Make the collector's input buffers delay cells where hold misses
-# The front end's collector inputs carry a -50 ps minimum delay, and its
-# tree-stage repair held them against the estimate. On routed wires its
-# skid registers' gates came 33 ps later than that estimate (run flow-8),
-# and 185 of the 1,146 input buffers missed hold at FF, by up to 40 ps. Hold
-# repair then put 372 buffers into the full north rows, whose global
-# route overflowed. An HB4xp67 in place of such a BUFx2 gives about 20 ps
-# at FF; it is taken only with 100 ps of setup slack at the buffer. Only a
-# port buffer (buffer_ports names them input*) behind a collector port,
-# directly or through delay cells, is a candidate: the top's are delay
-# cells from its tree stage on, and the slice has no collector, so at
-# those levels this step finds none and times nothing.
-proc collector_port_behind {inst} {
-  for {set step 0} {$step < 4} {incr step} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match HB* [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set inst $driver
-  }
-  return ""
-}
-set candidates [list]
-foreach inst [$block getInsts] {
-  if {[string match input* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]] \
-      && [string match col_* [collector_port_behind $inst]]} {
-    lappend candidates $inst
-  }
-}
-if {[llength $candidates] > 0} {
-  set delay_buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
-  set swapped [list]
-  foreach inst $candidates {
-    set pin [get_pins [$inst getName]/Y]
-    if {[get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 100} {
-      lappend swapped $inst
-    }
-  }
-  # The nets stay as they are, so their extracted parasitics still hold
-  foreach inst $swapped {
-    $inst swapMaster $delay_buffer
-  }
-  puts "eco: [llength $swapped] of [llength $candidates] collector input buffers made delay cells"
-}
+# On routed wires the front end's skid registers' gates came 33 ps later
+# than the tree stage's estimate (run flow-8), and 185 of the 1,146 input
+# buffers missed hold at FF, by up to 40 ps. Hold repair then put 372
+# buffers into the full north rows, whose global route overflowed. See
+# collector_delay_cells in clock_hang.tcl; at the top and in the slice it
+# finds no candidate.
+set swapped [collector_delay_cells 100.0]
+puts "eco: [lindex $swapped 0] of [lindex $swapped 1] collector input buffers made delay cells"
 
 # Repair hold at both corners, with the delay cells
 # Setup is not traded for hold here, since no later stage repairs it.
