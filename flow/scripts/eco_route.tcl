@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_report.tcl
+source $::env(FLOW_SCRIPTS)/clock_hang.tcl
 
 set pass $::env(ECO_PASS)
 set last_pass $::env(ECO_LAST_PASS)
@@ -28,11 +29,52 @@ close $metrics_file
 if {[file exists $drc_file]} {
   set text [read [open $drc_file]]
   set drc [regexp -all -line {^violation type:} $text]
-  if {$drc == 0} {
-    puts "eco: pass $pass, nothing left to route"
-    exit
-  }
   set freed 0
+  if {$drc == 0} {
+    # Make collector delay cells buffers again where setup misses
+    # On the extracted block of the pass before, a collector input's delay
+    # cell can miss setup that the ECO stage's estimate met (col_valid's,
+    # ahead of the skid's 64 gate enables: -17 ps in run flow-10), and
+    # repair_timing does not size a cell that the platform bars. A BUFx4
+    # has the delay cell's width and takes its site. It is kept only where
+    # hold holds at both corners on the same wires, and the two nets of each
+    # one kept are routed again on their guides.
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    read_extraction $build_dir/9_eco.spef
+    set undone 0
+    set kept 0
+    foreach inst [$block getInsts] {
+      if {![string match input* [$inst getName]] || [[$inst getMaster] getName] ne "HB4xp67_ASAP7_75t_L"
+          || ![string match col_* [collector_port_behind $inst]]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/Y]
+      if {[get_property $pin slack_max] >= 0} {
+        continue
+      }
+      replace_cell [$inst getName] BUFx4_ASAP7_75t_L
+      if {[get_property $pin slack_min] < 0} {
+        replace_cell [$inst getName] HB4xp67_ASAP7_75t_L
+        incr kept
+        continue
+      }
+      incr undone
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr freed
+        }
+      }
+    }
+    puts "eco: pass $pass, $undone collector delay cells made BUFx4 for setup, $kept kept for hold"
+    if {$undone == 0} {
+      puts "eco: pass $pass, nothing left to route"
+      exit
+    }
+    set metric(cells_resized) [expr {$metric(cells_resized) + $undone}]
+  }
   foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
     # Split on spaces: read as a Tcl list, an escaped name such as
     # completion\[2\].u_relay... loses its backslashes and is not found.
