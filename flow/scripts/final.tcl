@@ -7,6 +7,69 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Swap cells on the last setup misses to SLVT
+# The ECO stage repairs setup on estimates and on the extraction before its
+# routing passes; a few paths then miss by a few ps on the final wires (the
+# front end by 9 ps in run flow-10, on u_skid.read_select to
+# u_broadcast_east.entry). An SLVT twin has the cell's footprint and pins,
+# so the routed wires stay as they are. Each round takes the worst path
+# below the margin and swaps the first of its LVT logic cells not tried
+# before, kept only where hold still holds at both corners; registers and
+# clock gates stay as they are. It runs before the fill, whose fillers
+# follow their neighbours' flavour.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final_before_swaps.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final_before_swaps.spef
+}
+set vt_margin 5.0
+set vt_rounds 500
+set vt_swapped 0
+set vt_tried [dict create]
+set vt_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+for {set round 0} {$round < $vt_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $vt_margin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # Instances first: a swap makes the path's points stale, and a name
+  # with brackets would be read as a pattern
+  set cells [list]
+  foreach point [get_property [lindex $ends 0] points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port]} {
+      lappend cells [get_cells -of_objects $pin]
+    }
+  }
+  set changed 0
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    if {[dict exists $vt_tried $name]} {
+      continue
+    }
+    dict set vt_tried $name 1
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|ICG|DFF)} $master] || ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+      continue
+    }
+    replace_cell $cell $twin
+    if {[sta::worst_slack_cmd min] < 0} {
+      replace_cell $cell $master
+      continue
+    }
+    incr vt_swapped
+    set changed 1
+    break
+  }
+  if {!$changed} {
+    break
+  }
+}
+file delete $build_dir/final_before_swaps.spef
+puts [format "final: %d cells swapped to SLVT, setup %.3f to %.3f ns" $vt_swapped [expr {$vt_before / 1000.0}] [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] / 1000.0}]]
+
 # Fill the empty sites
 # Both flavours' fillers are offered, since a gap beside an SLVT cell
 # needs an SLVT filler for the implant (DPL-0050 otherwise).
@@ -31,8 +94,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
 # Report timing at both corners on the extracted wires
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# The constraints were read above, before the swaps.
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }
