@@ -218,8 +218,8 @@ The latency to the first bank request and the highest routing layer are judged b
 Equivalence proofs of reworked modules
 --------------------------------------
 
-Five units were rebuilt after the RTL freeze, four to take a same-cycle decision out of their clock-gate enables and one to give each SRAM pair a row-set builder of its own, and each is proved equal at its ports to its frozen version.
-``formal/equiv.sh UNIT`` reads the frozen module from commit ``0803a57`` with ``git show`` at run time, renames it, and runs a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low.
+Six units were rebuilt after the RTL freeze: four to take a same-cycle decision out of their clock-gate enables, one to give each SRAM pair a row-set builder of its own, and the serializer, whose loop was restructured (runs/serializer-1.rst, from the loop's miss in run signoff-8). Each is proved equal at its ports to its frozen version.
+``formal/equiv.sh UNIT`` reads the frozen module from commit ``0803a57`` with ``git show`` at run time and renames it. For five units it runs a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low; the serializer is proved by Yosys's equivalence passes instead (below).
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +240,10 @@ Five units were rebuilt after the RTL freeze, four to take a same-cycle decision
      - ``lsu_frontend_broadcast``
      - ``valid`` in every cycle, the broadcast fields while ``valid`` is high
      - about 2 seconds
+   * - ``formal/equiv.sh slice_serializer``
+     - ``lsu_slice_serializer``
+     - every output, ``busy``, the group registers and both clock gates' enables, each matched by name and proven from equal matched signals one step before; the frozen lanes register against the revised select of its two lane registers
+     - about 20 seconds
    * - ``formal/equiv.sh slice_write``
      - ``lsu_slice_sram_stage`` and ``lsu_slice_row_set``
      - every SRAM's chip enable and write enable in every cycle, its address while enabled and its write data while writing, the access stage while valid, and both builders' accumulators against the frozen one
@@ -248,6 +252,11 @@ Five units were rebuilt after the RTL freeze, four to take a same-cycle decision
      - ``lsu_frontend_coalescer``
      - the lane data registers in every cycle from a common power-up state, and the rest of the text against the frozen module
      - about 10 seconds
+
+The revised serializer finds each bank's lowest remaining lane's row with a tree of two-way selects, and holds the lanes still to serve in two registers: ``left_lanes``, the lanes that the last group left (zero after a last group or an idle cycle), and ``loaded_lanes``, the next instruction's lanes, taken in every enabled cycle, with ``fresh`` saying which one holds them. ``pending`` is then the wire ``left_lanes | (fresh & loaded_lanes)``, so the last-group test no longer selects the lanes' next value.
+``equiv_make`` pairs the two modules' signals by name, the frozen ``pending`` register with the revised ``pending`` wire among them, and ``equiv_simple -seq 1`` proves each pair equal by SAT from equal pairs one step before; ``equiv_status -assert`` fails on any pair left unproven. All 1,326 pairs are proven. Since registers are matched by name, the proof shows that the revised serializer steps as the frozen one from any common state; it says nothing of a power-up state that differs between them before the first load of the lanes, which neither copy resets.
+A SymbiYosys miter of the select tree alone against the frozen serializer by k-induction was still running after 10 minutes at depth 2, and was stopped.
+For this unit ``--break`` makes a select node take the upper half's row first, and 344 pairs are then left unproven; a copy that loads ``fresh`` from the last-group test alone, without the idle cycles, leaves 256.
 
 The FIFO's environment pops only a valid head and never sends a broadcast to a full FIFO that does not pop, and a cover task must reach a full FIFO that pops and takes a broadcast in the same cycle.
 The FIFO's copies of its read pointers are held equal by an invariant of the proof.
@@ -263,7 +272,7 @@ A power-up difference in those registers would reach no output before the first 
 For this unit ``--break`` selects ``key`` by ``capture`` instead of ``load``, which the text check rejects, and the miter alone, run on the same copy, fails with a counterexample.
 An undecided proof is a failure.
 ``--break`` runs the proof on a copy with one term changed, so that you can see it fail, and ``--git DIR`` names the repository that holds the frozen commit.
-``formal/equiv.sh all`` runs the five proofs in turn, each in its own folder under ``--out DIR`` (by default ``build/formal/UNIT``), and fails if any of them fails.
+``formal/equiv.sh all`` runs the six proofs in turn, each in its own folder under ``--out DIR`` (by default ``build/formal/UNIT``), and fails if any of them fails.
 No proof covers the head fields of an empty FIFO or buffer, or the broadcast fields while ``valid`` is low, which no reader uses.
 
 Cell breakdown

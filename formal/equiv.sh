@@ -4,15 +4,18 @@ set -u
 cd "$(dirname "$0")/.."
 
 frozen_commit=0803a57
-units="slice_fifo slice_write frontend_skid frontend_broadcast frontend_coalescer"
+units="slice_fifo slice_serializer slice_write frontend_skid frontend_broadcast frontend_coalescer"
 
 # Look up a unit
 # The --break edit inverts one term of the first file, so the proof must fail on that copy. A unit may
 # span several files and modules; every module of the unit is renamed in the frozen copies.
-# An empty task list runs the .sby file as a whole.
+# An empty task list runs the .sby file as a whole. A unit with a Yosys script (ys_file) in place of a
+# .sby file is proved by Yosys's equiv passes, and passes only when its log says that every point is proven.
 select_unit() {
   shared=
   same_text=
+  sby_file=
+  ys_file=
   case $1 in
     slice_fifo)
       rtl=rtl/lsu_slice_fifo.v
@@ -21,6 +24,14 @@ select_unit() {
       break_grep="next_lanes = !(count > 3'd1) ?"
       sby_file=formal/slice_fifo_equiv.sby
       tasks="prove cover"
+      ;;
+    slice_serializer)
+      rtl=rtl/lsu_slice_serializer.v
+      module=lsu_slice_serializer
+      break_edit="s/node_valid\[2 \* node\] ? node_row/node_valid[2 * node + 1] ? node_row/"
+      break_grep="node_valid[2 * node + 1] ? node_row"
+      shared=formal/icg_model.v
+      ys_file=formal/slice_serializer_equiv.ys
       ;;
     slice_write)
       rtl="rtl/lsu_slice_sram_stage.v rtl/lsu_slice_row_set.v"
@@ -64,7 +75,7 @@ select_unit() {
 }
 
 usage() {
-  echo "usage: formal/equiv.sh {slice_fifo|slice_write|frontend_skid|frontend_broadcast|frontend_coalescer|all} [--out DIR] [--git DIR] [--break]"
+  echo "usage: formal/equiv.sh {slice_fifo|slice_serializer|slice_write|frontend_skid|frontend_broadcast|frontend_coalescer|all} [--out DIR] [--git DIR] [--break]"
 }
 
 fail() {
@@ -126,6 +137,18 @@ prove_unit() (
   for file in rtl/lsu_clock_gate.v ${shared}; do
     cp "${file}" "${out}/src/" || fail "missing ${file}"
   done
+  if [ -n "${ys_file}" ]; then
+    cp "${ys_file}" "${out}/" || fail "missing ${ys_file}"
+    echo "equiv: ${unit}: running yosys $(basename "${ys_file}")"
+    (cd "${out}" && timeout 3600 yosys -q -l equiv.log "$(basename "${ys_file}")") > "${out}/yosys.out" 2>&1
+    status=$?
+    grep -E 'Of those cells|unproven|ERROR' "${out}/equiv.log" | tail -5 | sed "s/^/equiv: ${unit}:     /"
+    [ ${status} -ne 124 ] || fail "yosys timed out after 3600 s (${out}/equiv.log)"
+    [ ${status} -eq 0 ] || fail "yosys exited with status ${status} (${out}/equiv.log)"
+    grep -q '^  Equivalence successfully proven!$' "${out}/equiv.log" || fail "the log does not say that every point is proven (${out}/equiv.log)"
+    echo "equiv: ${unit}: PASS"
+    return 0
+  fi
   cp "${sby_file}" "${out}/" || fail "missing ${sby_file}"
 
   # Run each task, or the whole file when it has no tasks

@@ -33,47 +33,80 @@ module lsu_slice_serializer (
 
   reg         busy;
   wire        pending_clk;
+
+  // Lanes still to serve
+  // pending is the left-over lanes, or, in the cycle after a last group or
+  // an idle cycle, the lanes loaded for the next instruction. The two sit
+  // in registers of their own, and fresh says which one holds the lanes,
+  // so that the last-group test and its select no longer sit between the
+  // compare and the lanes' registers: the select moves behind registers,
+  // where fresh, held in eight copies of 32 loads each, controls it from
+  // the start of the cycle. left_lanes is zero whenever fresh is set, since
+  // a last group leaves no lane, so an AND-OR is the whole select.
+  reg [255:0] left_lanes;
+  reg [255:0] loaded_lanes;
+  reg [7:0]   fresh;
   reg [255:0] pending;
+  integer     share;
+
+  always @* begin
+    for (share = 0; share < 8; share = share + 1) begin
+      pending[32 * share +: 32] = left_lanes[32 * share +: 32] | ({32{fresh[share]}} & loaded_lanes[32 * share +: 32]);
+    end
+  end
 
   // Serve each bank's lowest lane and every lane with its row
+  // A tree of two-way selects finds the lowest remaining lane's row: each
+  // node takes its lower half's row when that half holds a remaining lane.
+  // Its depth is five selects, whose controls come from OR trees beside it,
+  // where a one-hot lowest lane followed by a 32-way AND-OR select took a
+  // find-first and a select in series on the serializer's loop. The row is
+  // zero in the group register when the bank has no remaining lane.
   reg [7:0]   bank_valid;
   reg [87:0]  bank_row;
   reg [255:0] bank_lanes;
-  reg [31:0]  lower;
-  reg [31:0]  lowest;
-  reg [10:0]  row;
+  reg [31:0]  node_valid;
+  reg [351:0] node_row;
+  reg [31:0]  next_valid;
+  reg [351:0] next_row;
+  reg [10:0]  lowest_row;
   integer bank;
   integer lane;
-  integer step;
+  integer size;
+  integer node;
 
   always @* begin
     for (bank = 0; bank < 8; bank = bank + 1) begin
-      lower = {pending[32 * bank +: 31], 1'b0};
-      for (step = 1; step < 32; step = step * 2) begin
-        lower = lower | (lower << step);
+      node_valid = pending[32 * bank +: 32];
+      node_row = head_row;
+      for (size = 16; size >= 1; size = size / 2) begin
+        next_valid = 32'b0;
+        next_row = 352'b0;
+        for (node = 0; node < size; node = node + 1) begin
+          next_valid[node] = node_valid[2 * node] | node_valid[2 * node + 1];
+          next_row[11 * node +: 11] = node_valid[2 * node] ? node_row[22 * node +: 11] : node_row[22 * node + 11 +: 11];
+        end
+        node_valid = next_valid;
+        node_row = next_row;
       end
-      lowest = pending[32 * bank +: 32] & ~lower;
+      lowest_row = node_row[10:0];
 
-      row = 11'b0;
       for (lane = 0; lane < 32; lane = lane + 1) begin
-        row = row | ({11{lowest[lane]}} & head_row[11 * lane +: 11]);
+        bank_lanes[32 * bank + lane] = pending[32 * bank + lane] & (head_row[11 * lane +: 11] == lowest_row);
       end
-
-      for (lane = 0; lane < 32; lane = lane + 1) begin
-        bank_lanes[32 * bank + lane] = pending[32 * bank + lane] & (head_row[11 * lane +: 11] == row);
-      end
-      bank_valid[bank] = |pending[32 * bank +: 32];
-      bank_row[11 * bank +: 11] = row;
+      bank_valid[bank] = node_valid[0];
+      bank_row[11 * bank +: 11] = {11{node_valid[0]}} & lowest_row;
     end
   end
 
   wire [255:0] left_over = pending & ~bank_lanes;
+
   wire         last = ~|left_over;
 
   assign pop = head_valid & last;
 
   // Hold the head's lanes still to serve, and load the next instruction's after the last group.
-  // Loading them here rather than selecting them at the head keeps the multiplexer off the loop's start.
+  // Loading them here rather than selecting them at the head keeps the FIFO's multiplexer off the loop's start.
   wire take_next = ~head_valid | last;
 
   lsu_clock_gate u_pending_gate (
@@ -84,7 +117,9 @@ module lsu_slice_serializer (
   );
 
   always @(posedge pending_clk) begin
-    pending <= take_next ? next_lanes : left_over;
+    left_lanes <= head_valid ? left_over : 256'b0;
+    loaded_lanes <= next_lanes;
+    fresh <= {8{take_next}};
   end
 
   always @(posedge clk) begin

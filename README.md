@@ -50,7 +50,7 @@ Closed:
 - Specification, interface, partition interfaces, integration notes for the chip and the review table (doc/).
 - Full-size RTL of all three levels, with `PENDING_ENTRIES` = 4. Three entries saved only about 650 cells per slice at synthesis (30,047 against 30,693) and would leave 12 SRAMs, so four was kept.
 - Self-checking testbench with eleven runs at the top, seven at the front end and eight at the slice, all passing in sign-off's bench check. The entries run now also meets a store with a commit of the entry that it takes, whose outcome *Tarland-LSU interface* (Store commits) settles. Mutants: the front end 30 of 30 and 18 of 20 (runs/mutants-2.rst; sign-off's mutant check passes in signoff-6), the slice 28 of 30 and 19 of 20 after the builder per SRAM pair, where the `row_sets` run catches the two mutants of the second builder that no run reached before (runs/mutants-3.rst), the top 27 of 30 and 19 of 20 in CI.
-- Equivalence proofs of the modules reworked after the RTL freeze (`formal/equiv.sh all`, five units), four-state reset check, and Murphi models of the messages and of the slice pipeline (`make model`).
+- Equivalence proofs of the modules reworked after the RTL freeze (`formal/equiv.sh all`, six units), four-state reset check, and Murphi models of the messages and of the slice pipeline (`make model`).
 - Constraints for every level in `func` and `shift`, with partition budgets; the broadcast's shares are derived again for the scan flop's clock to output (front end 200 ps, far slice 564 ps). `signoff run --early` gives SIGNOFF PARTIAL with no failing item at every level (CI).
 - Full scan with the project's scripts, and a shift simulation of every chain that fails on a broken link.
 - Flow stages for every step to GDS and views at every level, with an ECO stage on the routed block (repair on extracted wires, legalization of the changes with the clock tree's cells locked, a new global route and detailed routing of every signal net in fresh sessions, the clock nets keeping their wires); `make signoff` ran to its end once (signoff-1).
