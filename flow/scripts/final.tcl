@@ -17,12 +17,16 @@ file mkdir $report_dir
 # before, kept only where hold still holds at both corners; registers and
 # clock gates stay as they are. It runs before the fill, whose fillers
 # follow their neighbours' flavour.
+# The swaps are timed on the last routing pass's extraction (9_eco.spef),
+# whose wires these are. An extraction here comes before the block is
+# written, and it rewrites each net's wire in its own order: in run
+# flow-10 the front end's DEF written after it held 13.6 MB of nets
+# against 34.4 MB, and the GDS streamed from it failed one item of
+# sign-off's lvs, where the GDS written before the change had passed.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final_before_swaps.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/final_before_swaps.spef
+  read_spef -corner $corner $build_dir/9_eco.spef
 }
 set vt_margin 5.0
 set vt_rounds 500
@@ -67,7 +71,6 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
     break
   }
 }
-file delete $build_dir/final_before_swaps.spef
 puts [format "final: %d cells swapped to SLVT, setup %.3f to %.3f ns" $vt_swapped [expr {$vt_before / 1000.0}] [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] / 1000.0}]]
 
 # Fill the empty sites
