@@ -138,3 +138,15 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 137,flow-9,lsu_frontend,ECO (first routing pass),-0.005,-0.015,-0.007,995,1325,,
 138,flow-9,lsu_slice,ECO and final (third routing pass),-0.197,-51.497,-0.011,1108,125,38909,
 139,flow-9,lsu_frontend,ECO and final (third routing pass),-0.005,-0.015,-0.006,995,1432,39636,
+140,serializer-1 trial 1,lsu_slice,placement (select tree),-0.085,-14.922,-0.004,,,34575,5315.4
+141,serializer-1 trial 1,lsu_slice,global route (select tree),-0.254,-58.270,-0.050,114,,,
+142,serializer-1 trial 2,lsu_slice,placement (select tree and bitwise last-group test),0.001,0.000,-0.004,,,38891,5869.6
+143,serializer-1 trial 2,lsu_slice,global route (select tree and bitwise last-group test),-0.227,-32.789,-0.094,27029,,,
+144,flow-10,lsu_slice,placement (serializer-1 trial 3: select tree and split lanes),-0.074,-2.321,-0.005,,,36253,5609.1
+145,flow-10,lsu_slice,global route,-0.233,-17.335,-0.043,320,,,
+146,flow-10,lsu_slice,detailed route (three capped rounds),-0.255,-21.233,-0.027,,189,,
+147,flow-10,lsu_slice,ECO and final (second routing pass),-0.129,-5.389,-0.006,371,0,39902,
+148,flow-10,lsu_frontend,global route,-0.035,-0.094,-0.006,0,,,
+149,flow-10,lsu_frontend,ECO and final (first version of the ECO stage),-0.017,-0.066,0.005,0,0,38512,
+150,flow-10,lsu_frontend,ECO and final (second routing pass and SLVT swaps),0.005,0.000,0.005,0,0,38512,
+151,flow-10,tarland_lsu,ECO and final (early partition views),-0.022,-0.023,-0.014,0,0,18501,
