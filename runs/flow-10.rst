@@ -132,3 +132,5 @@ The top was rebuilt on the partitions' early views: the slice's of run flow-9 an
 
 The top's worst setup path is the front end's ``col_valid`` miss seen through its early view (``col_valid`` to ``u_frontend``, -0.022 ns), which that view took from the front end's tree stage, with the delay cell in place; its worst hold, -0.014 ns at FF, is between the port registers ``lrq_lanes[7]`` and ``lrq_lanes[15]``.
 The top's figures time the partitions by their early views, not their final ones, and the top was not signed off.
+
+After the run, the collector check that the ECO stage and its later routing passes each carried was made one procedure (``collector_buffers_for_setup`` in ``clock_hang.tcl``), with the same behaviour (on the front end's first final database of this run it makes ``input5820``, ``col_valid``'s cell, a BUFx4, as the stage's own loop did). Since ``clock_hang.tcl`` and both ECO scripts are in the tree and ECO stages' keys, the slice's and the front end's keys from the tree stage on were moved to the new scripts by hand; nothing was rebuilt.

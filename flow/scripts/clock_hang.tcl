@@ -68,6 +68,37 @@ proc collector_delay_cells {min_setup} {
   return [list [llength $swapped] [llength $candidates]]
 }
 
+# Make collector delay cells buffers again where setup misses
+# A collector input's delay cell (collector_delay_cells) can miss setup on
+# routed wires that its estimate met, and repair_timing does not size a
+# cell that the platform bars. A BUFx4 has the delay cell's width and
+# takes its site; it is kept only where hold still holds at both corners,
+# and the delay cell is put back otherwise. Timing must be read first.
+# Returns the instances made buffers and the number kept as delay cells.
+proc collector_buffers_for_setup {} {
+  set block [ord::get_db_block]
+  set undone [list]
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match input* [$inst getName]] || [[$inst getMaster] getName] ne "HB4xp67_ASAP7_75t_L"
+        || ![string match col_* [collector_port_behind $inst]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/Y]
+    if {[get_property $pin slack_max] >= 0} {
+      continue
+    }
+    replace_cell [$inst getName] BUFx4_ASAP7_75t_L
+    if {[get_property $pin slack_min] < 0} {
+      replace_cell [$inst getName] HB4xp67_ASAP7_75t_L
+      incr kept
+    } else {
+      lappend undone $inst
+    }
+  }
+  return [list $undone $kept]
+}
+
 # Late arrival at a pin, in ps
 proc late_arrival {pin_name} {
   set vertex [lindex [sta::Pin_vertices [get_pins $pin_name]] 0]

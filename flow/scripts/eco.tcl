@@ -92,29 +92,10 @@ puts "eco: repair_design done"
 # misses on its estimate with 100 ps of setup left (clock_hang.tcl). On
 # routed wires, in run flow-10, one of them (col_valid's, ahead of the
 # skid's 64 gate enables) missed setup by 17 ps, and repair_timing does
-# not size a cell that the platform bars. A BUFx4 has the delay cell's
-# width, so it takes the same site; it is kept only where hold still
-# holds at both corners, and the delay cell is put back otherwise.
-set undone 0
-set kept 0
-foreach inst [$block getInsts] {
-  if {![string match input* [$inst getName]] || [[$inst getMaster] getName] ne "HB4xp67_ASAP7_75t_L"
-      || ![string match col_* [collector_port_behind $inst]]} {
-    continue
-  }
-  set pin [get_pins [$inst getName]/Y]
-  if {[get_property $pin slack_max] >= 0} {
-    continue
-  }
-  replace_cell [$inst getName] BUFx4_ASAP7_75t_L
-  if {[get_property $pin slack_min] < 0} {
-    replace_cell [$inst getName] HB4xp67_ASAP7_75t_L
-    incr kept
-  } else {
-    incr undone
-  }
-}
-puts "eco: $undone collector delay cells made BUFx4 for setup, $kept kept for hold"
+# not size a cell that the platform bars (collector_buffers_for_setup in
+# clock_hang.tcl).
+lassign [collector_buffers_for_setup] undone kept
+puts "eco: [llength $undone] collector delay cells made BUFx4 for setup, $kept kept for hold"
 
 # Repair setup, with SLVT and larger scan flops allowed
 # Every register is an SDFHx1 after the scan swap, and the outputs that

@@ -35,31 +35,14 @@ if {[file exists $drc_file]} {
     # On the extracted block of the pass before, a collector input's delay
     # cell can miss setup that the ECO stage's estimate met (col_valid's,
     # ahead of the skid's 64 gate enables: -17 ps in run flow-10), and
-    # repair_timing does not size a cell that the platform bars. A BUFx4
-    # has the delay cell's width and takes its site. It is kept only where
-    # hold holds at both corners on the same wires, and the two nets of each
-    # one kept are routed again on their guides.
+    # repair_timing does not size a cell that the platform bars
+    # (collector_buffers_for_setup in clock_hang.tcl). The two nets of each
+    # cell made a buffer are routed again on their guides.
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     read_extraction $build_dir/9_eco.spef
-    set undone 0
-    set kept 0
-    foreach inst [$block getInsts] {
-      if {![string match input* [$inst getName]] || [[$inst getMaster] getName] ne "HB4xp67_ASAP7_75t_L"
-          || ![string match col_* [collector_port_behind $inst]]} {
-        continue
-      }
-      set pin [get_pins [$inst getName]/Y]
-      if {[get_property $pin slack_max] >= 0} {
-        continue
-      }
-      replace_cell [$inst getName] BUFx4_ASAP7_75t_L
-      if {[get_property $pin slack_min] < 0} {
-        replace_cell [$inst getName] HB4xp67_ASAP7_75t_L
-        incr kept
-        continue
-      }
-      incr undone
+    lassign [collector_buffers_for_setup] undone kept
+    foreach inst $undone {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -68,12 +51,12 @@ if {[file exists $drc_file]} {
         }
       }
     }
-    puts "eco: pass $pass, $undone collector delay cells made BUFx4 for setup, $kept kept for hold"
-    if {$undone == 0} {
+    puts "eco: pass $pass, [llength $undone] collector delay cells made BUFx4 for setup, $kept kept for hold"
+    if {[llength $undone] == 0} {
       puts "eco: pass $pass, nothing left to route"
       exit
     }
-    set metric(cells_resized) [expr {$metric(cells_resized) + $undone}]
+    set metric(cells_resized) [expr {$metric(cells_resized) + [llength $undone]}]
   }
   foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
     # Split on spaces: read as a Tcl list, an escaped name such as
