@@ -66,7 +66,8 @@ SCRIPTS_cts_lsu_frontend := $(SCRIPTS_cts)
 SCRIPTS_cts_tarland_lsu := cts_top.tcl clock_hang.tcl clone_gates.tcl load.tcl plan.tcl
 SCRIPTS_groute := global_route.tcl load.tcl plan.tcl
 SCRIPTS_droute := detail_route.tcl load.tcl
-SCRIPTS_eco := eco.tcl eco_route.tcl eco_report.tcl extract.tcl load.tcl plan.tcl clock_hang.tcl
+SCRIPTS_eco := eco.tcl eco_route.tcl eco_report.tcl eco_edit.tcl extract.tcl load.tcl plan.tcl clock_hang.tcl
+SCRIPTS_resize := resize.tcl eco_route.tcl eco_report.tcl eco_edit.tcl load.tcl plan.tcl clock_hang.tcl
 SCRIPTS_final := final.tcl load.tcl
 SCRIPTS_views := views.tcl load.tcl
 SCRIPTS_abstract := abstract.tcl load.tcl
@@ -102,7 +103,8 @@ $(1)_HASH_cts := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_cts_$(1)))
 $(1)_HASH_groute := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_groute)) $$($(1)_SDC),$$($(1)_HASH_cts))
 $(1)_HASH_droute := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_droute)),$$($(1)_HASH_groute) $(THREADS_$(1)) $(ROUTE_ROUNDS_$(1)))
 $(1)_HASH_eco := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_eco)) $$($(1)_SDC),$$($(1)_HASH_droute) $(THREADS_$(1)))
-$(1)_HASH_final := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_final)) $$($(1)_SDC),$$($(1)_HASH_eco))
+$(1)_HASH_resize := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_resize)) $$($(1)_SDC),$$($(1)_HASH_eco) $(THREADS_$(1)))
+$(1)_HASH_final := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_final)) $$($(1)_SDC),$$($(1)_HASH_resize))
 $(1)_HASH_gds := $$(call hash,$(FLOW_DIR)/flow.mk,$$($(1)_HASH_final) $$(foreach b,$(2),$$($$(b)_HASH_gds)))
 $(1)_HASH_views := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_views)) $$($(1)_SDC),$$($(1)_HASH_final))
 $(1)_HASH_early := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_views)) $$($(1)_SDC),$$($(1)_HASH_cts))
@@ -119,6 +121,7 @@ $(1)_STAMP_cts := $$($(1)_STAGE_DIR)/.cts.$$($(1)_HASH_cts)
 $(1)_STAMP_groute := $$($(1)_STAGE_DIR)/.groute.$$($(1)_HASH_groute)
 $(1)_STAMP_droute := $$($(1)_STAGE_DIR)/.droute.$$($(1)_HASH_droute)
 $(1)_STAMP_eco := $$($(1)_STAGE_DIR)/.eco.$$($(1)_HASH_eco)
+$(1)_STAMP_resize := $$($(1)_STAGE_DIR)/.resize.$$($(1)_HASH_resize)
 $(1)_STAMP_final := $$($(1)_STAGE_DIR)/.final.$$($(1)_HASH_final)
 $(1)_STAMP_gds := $$($(1)_STAGE_DIR)/.gds.$$($(1)_HASH_gds)
 $(1)_STAMP_views := $$($(1)_STAGE_DIR)/.views.$$($(1)_HASH_views)
@@ -130,7 +133,7 @@ $(1)_ENV := LEVEL=$(1) BUILD_DIR=$$($(1)_STAGE_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS)
             ROUTE_ROUNDS=$(ROUTE_ROUNDS_$(1))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-macros $(1)-pins $(1)-pdn $(1)-global $(1)-place $(1)-abstract
-.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-early
+.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-resize $(1)-final $(1)-gds $(1)-views $(1)-early
 $(1)-synth: $$($(1)_STAMP_synth)
 $(1)-floorplan: $$($(1)_STAMP_floorplan)
 $(1)-macros: $$($(1)_STAMP_macros)
@@ -143,6 +146,7 @@ $(1)-cts: $$($(1)_STAMP_cts)
 $(1)-groute: $$($(1)_STAMP_groute)
 $(1)-droute: $$($(1)_STAMP_droute)
 $(1)-eco: $$($(1)_STAMP_eco)
+$(1)-resize: $$($(1)_STAMP_resize)
 $(1)-final: $$($(1)_STAMP_final)
 $(1)-gds: $$($(1)_STAMP_gds)
 $(1)-views: $$($(1)_STAMP_views)
@@ -168,7 +172,7 @@ $$($(1)_STAMP_synth):
 $(1)_session = mkdir -p $$($(1)_STAGE_DIR)/logs && rm -f $$($(1)_STAGE_DIR)/.$$(1).* && \
 	echo "flow: $(1) $$(1)" && \
 	$$($(1)_ENV) $$(3) $(OPENROAD) $(FLOW_SCRIPTS)/$$(2) 2>&1 | grep --line-buffered -v STA-1212 > $$($(1)_STAGE_DIR)/logs/$$(1).log; \
-	status=$$$${PIPESTATUS[0]}; grep -E "^(flow|floorplan|macros|pins|pdn|check_[a-z]+|constraints|place|abstract|global|scan_[a-z]+|cts|route|extract|eco|final|views):" $$($(1)_STAGE_DIR)/logs/$$(1).log; \
+	status=$$$${PIPESTATUS[0]}; grep -E "^(flow|floorplan|macros|pins|pdn|check_[a-z]+|constraints|place|abstract|global|scan_[a-z]+|cts|route|extract|eco|resize|final|views):" $$($(1)_STAGE_DIR)/logs/$$(1).log; \
 	if [ $$$$status -ne 0 ]; then tail -5 $$($(1)_STAGE_DIR)/logs/$$(1).log; exit $$$$status; fi
 $(1)_run = $$(call $(1)_session,$$(1),$$(2)); touch $$@
 
@@ -204,7 +208,15 @@ $$($(1)_STAMP_eco): | $$($(1)_STAMP_droute)
 	@$$(call $(1)_session,eco_route_2,eco_route.tcl,ECO_PASS=2 ECO_LAST_PASS=3)
 	@$$(call $(1)_session,eco_route_3,eco_route.tcl,ECO_PASS=3 ECO_LAST_PASS=3)
 	@touch $$@
-$$($(1)_STAMP_final): | $$($(1)_STAMP_eco)
+# Repair again on the routed wires, and route the changed nets in up to three passes
+$$($(1)_STAMP_resize): | $$($(1)_STAMP_eco)
+	@rm -f $$($(1)_STAGE_DIR)/.resize.*
+	@$$(call $(1)_session,resize,resize.tcl)
+	@$$(call $(1)_session,resize_route_1,eco_route.tcl,ECO_STAGE=resize ECO_PASS=1 ECO_LAST_PASS=3)
+	@$$(call $(1)_session,resize_route_2,eco_route.tcl,ECO_STAGE=resize ECO_PASS=2 ECO_LAST_PASS=3)
+	@$$(call $(1)_session,resize_route_3,eco_route.tcl,ECO_STAGE=resize ECO_PASS=3 ECO_LAST_PASS=3)
+	@touch $$@
+$$($(1)_STAMP_final): | $$($(1)_STAMP_resize)
 	@$$(call $(1)_run,final,final.tcl)
 
 # Write one timing view a session, then the abstract

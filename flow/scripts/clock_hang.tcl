@@ -268,12 +268,14 @@ proc buffer_loads {master_name name net_name iterms} {
 # arrivals at the reference register and at the skid differed by 7 and
 # 4 ps. Each endpoint of an input path (clocks aside) with less than
 # margin ps of hold slack, and more than min_setup ps of setup slack,
-# gets the delay cell in front of its pin, in its place. A path that
-# already passes a delay cell is left to hold repair: behind the front
-# end's collector delay cells, the 354 cells that the first version gave
-# in run flow-11 loaded those weak cells past the 320 ps slew limit at
-# eight pins. Timing must be read first. Returns the endpoints given a
-# cell.
+# gets the delay cell in front of its pin, in its place. A path through a
+# collector input's own delay cell is left to hold repair: behind those
+# weak cells on long nets, the 354 cells that the first version gave in
+# run flow-11 loaded them past the 320 ps slew limit at eight pins. The
+# load-side delay cells of collector_slew_cells drive a few pins beside
+# them, so their paths are taken: in run signoff-10 col_opcode[1] read
+# -3.5 ps at FF behind one, where the flow read +4.3 ps. Timing must be
+# read first. Returns the endpoints given a cell.
 proc input_hold_cells {margin min_setup cell} {
   set block [ord::get_db_block]
   set endpoints [dict create]
@@ -281,7 +283,11 @@ proc input_hold_cells {margin min_setup cell} {
     set delayed 0
     foreach point [get_property $path points] {
       set point_pin [get_property $point pin]
-      if {![get_property $point_pin is_port] && [string match HB* [get_property [get_cells -of_objects $point_pin] ref_name]]} {
+      if {[get_property $point_pin is_port]} {
+        continue
+      }
+      set point_cell [get_cells -of_objects $point_pin]
+      if {[string match HB* [get_property $point_cell ref_name]] && ![string match collector_delay_* [get_full_name $point_cell]]} {
         set delayed 1
         break
       }
@@ -315,8 +321,12 @@ proc input_hold_cells {margin min_setup cell} {
 # sat 71 um from its leaf's BUFx12, whose other sinks lay within 28 um,
 # and its clock slew read 61.7 ps at TT in sign-off against 60. On each
 # clock net, the register and gate clock pins whose slew exceeds
-# max_slew ps (the slow corner's) get one buffer at their centre, driven
-# from that net, a clock net like it. Timing must be read
+# max_slew ps (the slow corner's) get one buffer at their centre, a clock
+# net like it. The buffer is driven from the leaf buffer's input, so that
+# the far pins keep their siblings' latency: hung on the leaf net in run
+# flow-11, lane_row[98]'s clock came 54 ps after its leaf's output and
+# broke the port-register skew limit (62.6 ps against 55.6). A leaf net
+# driven by a clock gate keeps the buffer on itself. Timing must be read
 # first. Returns the buffers inserted.
 proc clock_far_sinks {max_slew buffer_master} {
   set block [ord::get_db_block]
@@ -335,11 +345,25 @@ proc clock_far_sinks {max_slew buffer_master} {
   set inserted [list]
   set index 0
   dict for {net_name loads} $far {
+    set leaf [$block findNet $net_name]
+    set parent "NULL"
+    foreach driver [$leaf getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+      }
+    }
     while {[$block findInst clock_far_$index] ne "NULL"} {
       incr index
     }
     set inst [buffer_loads $buffer_master clock_far_$index clock_far_net_$index $loads]
-    puts [format "clock far sinks: %d pins of %s on %s" [llength $loads] $net_name [$inst getName]]
+    set source $net_name
+    if {$parent ne "NULL"} {
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $parent
+      set source [$parent getName]
+    }
+    puts [format "clock far sinks: %d pins of %s on %s, driven from %s" [llength $loads] $net_name [$inst getName] $source]
     lappend inserted [$inst getName]
     incr index
   }

@@ -4,6 +4,7 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/plan.tcl
 source $::env(FLOW_SCRIPTS)/clock_hang.tcl
 source $::env(FLOW_SCRIPTS)/eco_report.tcl
+source $::env(FLOW_SCRIPTS)/eco_edit.tcl
 
 read_db $build_dir/9_route.odb
 set block [ord::get_db_block]
@@ -15,32 +16,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Set the wire models and routing layers
-# The nets that the repairs change are estimated on their incremental
-# global routes until the wires are extracted again, so the router gets
-# the layers and derating of the global-route stage.
-source $platform_dir/setRC.tcl
-set top_layer [expr {$level eq "tarland_lsu" ? "M7" : "M6"}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-if {$level ne "tarland_lsu"} {
-  set_global_routing_layer_adjustment M6 $partition_m6_adjustment
-} else {
-  set_global_routing_layer_adjustment M6 $top_m6_adjustment
-}
-
+eco_routing_layers
 set_dont_use $dont_use_patterns
-
-# Pins of a net, by instance and pin name
-proc net_pins {net} {
-  set pins [list]
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
 
 # Read the global routes back from the guides
 # The repairs build their buffer trees on these routes, and with them
@@ -59,20 +36,7 @@ read_extraction $build_dir/9_route.spef
 set before [timing_figures before]
 
 # Record every cell's master and place, and every net's pins
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master_before($name) [[$inst getMaster] getName]
-  set place_before($name) [list {*}[$inst getLocation] [$inst getOrient]]
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins_before([$net getName]) [net_pins $net]
-  if {[$net getWire] eq "NULL"} {
-    set unrouted_before([$net getName]) 1
-  }
-}
+record_block $block
 puts "eco: [array size master_before] cells and [array size pins_before] signal nets recorded"
 
 # Follow every edit in the global routes from here on
@@ -171,69 +135,18 @@ set input_cells [input_hold_cells 15.0 100.0 HB1xp67_ASAP7_75t_L]
 puts "eco: [llength $input_cells] input endpoints given a delay cell for hold"
 
 # Count the new, resized and removed cells
-set added 0
-set resized 0
-set present 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  incr present
-  if {![info exists master_before($name)]} {
-    set changed($name) 1
-    incr added
-  } elseif {[[$inst getMaster] getName] ne $master_before($name)} {
-    set changed($name) 1
-    incr resized
-  }
-}
-set removed [expr {[array size master_before] + $added - $present}]
+lassign [count_changes $block] added resized removed
 puts "eco: $added cells added, $resized resized, $removed removed"
 
 # Legalize the changes, with the clock tree and its sinks locked
-# Every signal net is routed again below, but the clock nets keep their
-# wires: routed anew in run flow-9, the top's long clock hangs came out
-# differently and its port registers missed hold by 47 ps at FF after a
-# clean route. Cells on a clock net are therefore locked for the
-# legalizer and placed again after it, unless the repairs changed them
-# (a register sized up overlapped its locked neighbour, DPL-0033), and a
-# clock net that reaches a changed cell is routed again. The other cells may
-# move, so that the new cells find sites beside the pins they serve: with
-# every unchanged cell locked, the front end's 372 hold buffers landed up
-# to 19.9 um away in its full north rows, and its global route there
-# overflowed (2,376, against none before the edits).
-set locked [list]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [info exists changed([$inst getName])]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      break
-    }
-  }
-}
-puts "eco: [llength $locked] cells on clock nets locked"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
+# Every signal net is routed again below, and a clock net only where it
+# reaches a changed or moved cell (legalize_changes in eco_edit.tcl).
+set locked [legalize_changes $block]
+puts "eco: $locked cells on clock nets locked"
 puts "eco: changes legalized, the clock tree's cells placed again"
 
 # Find the cells that changed or moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists changed($name)]} {
-    set touched($name) 1
-  } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne $place_before($name)} {
-    set touched($name) 1
-    incr moved
-  }
-}
+set moved [mark_touched $block]
 puts "eco: [array size touched] cells changed or moved, $moved of them unchanged"
 
 # Close the incremental global route that the repairs worked on
@@ -258,14 +171,7 @@ foreach net [$block getNets] {
     continue
   }
   if {[$net getSigType] eq "CLOCK"} {
-    set reached 0
-    foreach iterm [$net getITerms] {
-      if {[info exists touched([[$iterm getInst] getName])]} {
-        set reached 1
-        break
-      }
-    }
-    if {!$reached} {
+    if {![reaches_touched $net]} {
       continue
     }
     incr clock_cleared

@@ -6,15 +6,16 @@ source $::env(FLOW_SCRIPTS)/clock_hang.tcl
 
 set pass $::env(ECO_PASS)
 set last_pass $::env(ECO_LAST_PASS)
-read_db $build_dir/9_eco.odb
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+read_db $build_dir/9_$stage.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
-set drc_file $report_dir/eco_drc.rpt
+set drc_file $report_dir/${stage}_drc.rpt
 set top_layer [expr {$level eq "tarland_lsu" ? "M7" : "M6"}]
 
 # Read the figures of the passes before
 set names [list]
-set metrics_file [open $build_dir/eco.metrics]
+set metrics_file [open $build_dir/$stage.metrics]
 foreach line [split [string trim [read $metrics_file]] \n] {
   lassign $line name value
   lappend names $name
@@ -45,7 +46,7 @@ if {[file exists $drc_file]} {
     # and a delay cell whose net exceeds 300 ps of slew is a candidate too.
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
-    read_extraction $build_dir/9_eco.spef
+    read_extraction $build_dir/9_$stage.spef
     lassign [collector_buffers_for_setup 10.0 15.0 300.0] undone kept
     foreach inst $undone {
       foreach iterm [$inst getITerms] {
@@ -129,8 +130,8 @@ if {$failed} {
   puts "eco: pass $pass, detailed route done, $drc routing violations"
 }
 
-write_db $build_dir/9_eco.odb
-puts "eco: pass $pass, 9_eco.odb written"
+write_db $build_dir/9_$stage.odb
+puts "eco: pass $pass, 9_$stage.odb written"
 
 if {$failed} {
   puts "eco: pass $pass, detailed route stopped on [expr {[llength $pins] / 2}] pins without access, wires of $cleared more nets destroyed"
@@ -140,15 +141,15 @@ if {$failed} {
 # Extraction comes after the write, since the router misreads a block
 # that was extracted in the same session.
 if {!$failed} {
-  set antennas [check_antennas -report_file $report_dir/eco_antennas.rpt]
+  set antennas [check_antennas -report_file $report_dir/${stage}_antennas.rpt]
   puts "eco: pass $pass, $antennas nets with antenna violations"
 
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/9_eco.spef
-  read_extraction $build_dir/9_eco.spef
-  set after [timing_figures after]
+  write_spef $build_dir/9_$stage.spef
+  read_extraction $build_dir/9_$stage.spef
+  set after [timing_figures [expr {$stage eq "eco" ? "after" : "${stage}_after"}]]
   foreach line [metric_lines $after after] {
     lassign $line name value
     if {![info exists metric($name)]} {
@@ -165,7 +166,7 @@ if {!$failed} {
 }
 
 # Write the figures
-set metrics_file [open $build_dir/eco.metrics w]
+set metrics_file [open $build_dir/$stage.metrics w]
 foreach name $names {
   puts $metrics_file "$name $metric($name)"
 }

@@ -2,14 +2,14 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-read_db $build_dir/9_eco.odb
+read_db $build_dir/9_resize.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Swap cells on the last setup misses to SLVT
-# The ECO stage repairs setup on estimates and on the extraction before its
-# routing passes; a few paths then miss by a few ps on the final wires (the
+# The ECO and resize stages repair setup on estimates and on the extraction
+# before their routing passes; a few paths then miss by a few ps on the final wires (the
 # front end by 9 ps in run flow-10, on u_skid.read_select to
 # u_broadcast_east.entry). An SLVT twin has the cell's footprint and pins,
 # so the routed wires stay as they are. Each round takes the worst path
@@ -19,7 +19,7 @@ file mkdir $report_dir
 # below the flow in run signoff-9); registers and clock gates stay as
 # they are. A block whose worst hold misses elsewhere can still swap. It runs before the fill, whose fillers
 # follow their neighbours' flavour.
-# The swaps are timed on the last routing pass's extraction (9_eco.spef),
+# The swaps are timed on the last routing pass's extraction (9_resize.spef),
 # whose wires these are. An extraction here comes before the block is
 # written, and it rewrites each net's wire in its own order: in run
 # flow-10 the front end's DEF written after it held 13.6 MB of nets
@@ -28,7 +28,7 @@ file mkdir $report_dir
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/9_eco.spef
+  read_spef -corner $corner $build_dir/9_resize.spef
 }
 set vt_margin 5.0
 set vt_hold_margin 15.0
@@ -133,10 +133,10 @@ foreach inst [$block getInsts] {
 set wns [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] / 1000.0}]
 set tns [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] / 1000.0}]
 set hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] / 1000.0}]
-if {![file exists $report_dir/eco_drc.rpt]} {
-  error "final: no routing report eco_drc.rpt from the ECO stage"
+if {![file exists $report_dir/resize_drc.rpt]} {
+  error "final: no routing report resize_drc.rpt from the resize stage"
 }
-set drc [regexp -all -line {^violation type:} [read [open $report_dir/eco_drc.rpt]]]
+set drc [regexp -all -line {^violation type:} [read [open $report_dir/resize_drc.rpt]]]
 set metrics [open $build_dir/final.metrics w]
 puts $metrics "level $level"
 puts $metrics [format "wns_ns %.3f" $wns]

@@ -1,0 +1,95 @@
+# Post-route repair on extracted wires
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/plan.tcl
+source $::env(FLOW_SCRIPTS)/clock_hang.tcl
+source $::env(FLOW_SCRIPTS)/eco_report.tcl
+source $::env(FLOW_SCRIPTS)/eco_edit.tcl
+
+read_db $build_dir/9_eco.odb
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+file delete $report_dir/resize_drc.rpt
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Set the wire models and routing layers
+eco_routing_layers
+set_dont_use $dont_use_patterns
+
+# Time the block on the last routing pass's wires
+# The ECO stage routes every net again after its repairs, and on flow-11's
+# final slice the new wires left 34 pins above the 320 ps slew limit and
+# drivers such as u_decode_stage.compare_bank_row[78] (an SDFHx1 at 263
+# ps of slew into 26 fF) that its estimates had passed. This stage
+# repairs on the extracted wires and routes only the nets that it
+# changes, so the wires that it times stay as they are.
+estimate_parasitics -global_routing
+read_extraction $build_dir/9_eco.spef
+set before [timing_figures resize_before]
+
+record_block $block
+puts "resize: [array size master_before] cells and [array size pins_before] signal nets recorded"
+global_route -start_incremental -allow_congestion
+
+# Repair slew and capacitance
+if {$level eq "lsu_slice"} {
+  repair_design -slew_margin 10 -cap_margin 5 -max_wire_length 80
+} else {
+  repair_design -slew_margin 10 -cap_margin 5
+}
+puts "resize: repair_design done"
+
+# Repair setup, with larger scan flops allowed
+# The changed nets are timed on their incremental global routes, which
+# read faster than routed wires (see the ECO stage), hence the margin.
+unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+set_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
+puts "resize: setup repair done"
+
+# Repair hold at both corners, with the delay cells
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $hold_delay_cells
+set input_cells [input_hold_cells 15.0 100.0 HB1xp67_ASAP7_75t_L]
+puts "resize: hold repair done, [llength $input_cells] input endpoints given a delay cell"
+
+lassign [count_changes $block] added resized removed
+puts "resize: $added cells added, $resized resized, $removed removed"
+set locked [legalize_changes $block]
+set moved [mark_touched $block]
+puts "resize: changes legalized with $locked clock cells locked, [array size touched] cells changed or moved, $moved of them unchanged"
+
+# Free the wires of every net that reaches a changed or moved cell
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || ![reaches_touched $net]} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && ![info exists unrouted_before([$net getName])]} {
+    incr rerouted
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/resize_congestion.rpt
+puts "resize: wires of $cleared nets destroyed, $rerouted nets to route, incremental global route done"
+
+# Write the block for its detailed route
+write_db $build_dir/9_resize.odb
+puts "resize: 9_resize.odb written"
+
+set metrics [open $build_dir/resize.metrics w]
+puts $metrics "level $level"
+puts $metrics [join [metric_lines $before before] \n]
+puts $metrics "cells_added $added"
+puts $metrics "cells_resized $resized"
+puts $metrics "cells_removed $removed"
+puts $metrics "nets_rerouted $rerouted"
+close $metrics
