@@ -31,8 +31,9 @@ model:
 	model/run.sh
 
 # Build every level to GDS, all three side by side
-# The top is built against the partitions' views after their trees, and
-# streamed once their GDS exists. The top's reset synchronizer input has
+# The top is placed against the partitions' views after their trees, built
+# from its own tree on against their routed views, and streamed once their
+# GDS exists. The top's reset synchronizer input has
 # only the rst_n bound, which check_setup lists as unconstrained, so the
 # top lists its endpoints.
 flow:

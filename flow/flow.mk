@@ -99,7 +99,7 @@ $(1)_HASH_pdn := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_pdn)),$$($
 $(1)_HASH_global := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_global)) $$($(1)_SDC),$$($(1)_HASH_pdn) $(THREADS_$(1)) $(PLACE_DENSITY_$(1)) $(UNCONSTRAINED_ENDPOINTS_$(1)))
 $(1)_HASH_place := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_place)),$$($(1)_HASH_global))
 $(1)_HASH_abstract := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_abstract)) $$($(1)_SDC),$$($(1)_HASH_place))
-$(1)_HASH_cts := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_cts_$(1))) $$($(1)_SDC),$$($(1)_HASH_place))
+$(1)_HASH_cts := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_cts_$(1))) $$($(1)_SDC),$$($(1)_HASH_place)$$(foreach b,$(2), $$($$(b)_HASH_views)))
 $(1)_HASH_groute := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_groute)) $$($(1)_SDC),$$($(1)_HASH_cts))
 $(1)_HASH_droute := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_droute)),$$($(1)_HASH_groute) $(THREADS_$(1)) $(ROUTE_ROUNDS_$(1)))
 $(1)_HASH_eco := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_eco)) $$($(1)_SDC),$$($(1)_HASH_droute) $(THREADS_$(1)))
@@ -174,7 +174,16 @@ $(1)_session = mkdir -p $$($(1)_STAGE_DIR)/logs && rm -f $$($(1)_STAGE_DIR)/.$$(
 	$$($(1)_ENV) $$(3) $(OPENROAD) $(FLOW_SCRIPTS)/$$(2) 2>&1 | grep --line-buffered -v STA-1212 > $$($(1)_STAGE_DIR)/logs/$$(1).log; \
 	status=$$$${PIPESTATUS[0]}; grep -E "^(flow|floorplan|macros|pins|pdn|check_[a-z]+|constraints|place|abstract|global|scan_[a-z]+|cts|route|extract|eco|resize|final|views):" $$($(1)_STAGE_DIR)/logs/$$(1).log; \
 	if [ $$$$status -ne 0 ]; then tail -5 $$($(1)_STAGE_DIR)/logs/$$(1).log; exit $$$$status; fi
-$(1)_run = $$(call $(1)_session,$$(1),$$(2)); touch $$@
+$(1)_run = $$(call $(1)_session,$$(1),$$(2),$$(3)); touch $$@
+
+# Time the partitions on their routed views from the tree on
+# The views after their trees put the partitions' clock to output 25 to
+# 37 ps after the routed blocks' at FF (run flow-12), and a top whose tree
+# was balanced to them read -0.026 ns of hold in run flow-11, where
+# sign-off read -0.038 ns on the routed views. The top's floorplan and
+# placement read the early views, so that they can run beside the
+# partitions' routing.
+$(1)_ROUTED_VIEWS := $(if $(2),BLOCKS_DIR=$(BUILD_ROOT))
 
 $$($(1)_STAMP_floorplan): | $$($(1)_STAMP_synth) $$(foreach b,$(2),$$($$(b)_STAMP_early))
 	@$$(call $(1)_run,floorplan,floorplan.tcl)
@@ -190,12 +199,12 @@ $$($(1)_STAMP_place): | $$($(1)_STAMP_global)
 	@$$(call $(1)_run,place,place.tcl)
 $$($(1)_STAMP_abstract): | $$($(1)_STAMP_place)
 	@$$(call $(1)_run,abstract,abstract.tcl)
-$$($(1)_STAMP_cts): | $$($(1)_STAMP_place)
-	@$$(call $(1)_run,cts,$(CTS_SCRIPT_$(1)))
+$$($(1)_STAMP_cts): | $$($(1)_STAMP_place) $$(foreach b,$(2),$$($$(b)_STAMP_views))
+	@$$(call $(1)_run,cts,$(CTS_SCRIPT_$(1)),$$($(1)_ROUTED_VIEWS))
 $$($(1)_STAMP_groute): | $$($(1)_STAMP_cts)
-	@$$(call $(1)_run,groute,global_route.tcl)
+	@$$(call $(1)_run,groute,global_route.tcl,$$($(1)_ROUTED_VIEWS))
 $$($(1)_STAMP_droute): | $$($(1)_STAMP_groute)
-	@$$(call $(1)_run,droute,detail_route.tcl)
+	@$$(call $(1)_run,droute,detail_route.tcl,$$($(1)_ROUTED_VIEWS))
 # Repair the routed block, then route it in detail in up to three passes
 # Extraction and each pass of the router have sessions of their own. A
 # pass routes again the nets that the pass before left in violations or
@@ -203,21 +212,22 @@ $$($(1)_STAMP_droute): | $$($(1)_STAMP_groute)
 $$($(1)_STAMP_eco): | $$($(1)_STAMP_droute)
 	@rm -f $$($(1)_STAGE_DIR)/.eco.*
 	@$$(call $(1)_session,eco_extract,extract.tcl,EXTRACT_SOURCE=9_route)
-	@$$(call $(1)_session,eco,eco.tcl)
-	@$$(call $(1)_session,eco_route_1,eco_route.tcl,ECO_PASS=1 ECO_LAST_PASS=3)
-	@$$(call $(1)_session,eco_route_2,eco_route.tcl,ECO_PASS=2 ECO_LAST_PASS=3)
-	@$$(call $(1)_session,eco_route_3,eco_route.tcl,ECO_PASS=3 ECO_LAST_PASS=3)
+	@$$(call $(1)_session,eco,eco.tcl,$$($(1)_ROUTED_VIEWS))
+	@$$(call $(1)_session,eco_route_1,eco_route.tcl,ECO_PASS=1 ECO_LAST_PASS=3 $$($(1)_ROUTED_VIEWS))
+	@$$(call $(1)_session,eco_route_2,eco_route.tcl,ECO_PASS=2 ECO_LAST_PASS=3 $$($(1)_ROUTED_VIEWS))
+	@$$(call $(1)_session,eco_route_3,eco_route.tcl,ECO_PASS=3 ECO_LAST_PASS=3 $$($(1)_ROUTED_VIEWS))
 	@touch $$@
 # Repair again on the routed wires, and route the changed nets in up to three passes
 $$($(1)_STAMP_resize): | $$($(1)_STAMP_eco)
 	@rm -f $$($(1)_STAGE_DIR)/.resize.*
-	@$$(call $(1)_session,resize,resize.tcl)
-	@$$(call $(1)_session,resize_route_1,eco_route.tcl,ECO_STAGE=resize ECO_PASS=1 ECO_LAST_PASS=3)
-	@$$(call $(1)_session,resize_route_2,eco_route.tcl,ECO_STAGE=resize ECO_PASS=2 ECO_LAST_PASS=3)
-	@$$(call $(1)_session,resize_route_3,eco_route.tcl,ECO_STAGE=resize ECO_PASS=3 ECO_LAST_PASS=3)
+	@$$(call $(1)_session,resize,resize.tcl,$$($(1)_ROUTED_VIEWS))
+	@$$(call $(1)_session,resize_route_1,eco_route.tcl,ECO_STAGE=resize ECO_PASS=1 ECO_LAST_PASS=3 $$($(1)_ROUTED_VIEWS))
+	@$$(call $(1)_session,resize_route_2,eco_route.tcl,ECO_STAGE=resize ECO_PASS=2 ECO_LAST_PASS=3 $$($(1)_ROUTED_VIEWS))
+	@$$(call $(1)_session,resize_route_3,eco_route.tcl,ECO_STAGE=resize ECO_PASS=3 ECO_LAST_PASS=3 $$($(1)_ROUTED_VIEWS))
 	@touch $$@
 $$($(1)_STAMP_final): | $$($(1)_STAMP_resize)
-	@$$(call $(1)_run,final,final.tcl)
+	@$$(call $(1)_session,final,final.tcl,$$($(1)_ROUTED_VIEWS))
+	@touch $$@
 
 # Write one timing view a session, then the abstract
 $$($(1)_STAMP_views): | $$($(1)_STAMP_final)
