@@ -40,10 +40,13 @@ if {$level eq "lsu_slice"} {
 }
 
 # Reach the partitions' M6 straps from M7
-# Above and below a partition the halo is the taps' 0.2 um, so that the
-# rails of the rows beside it stay.
+# Above and below a partition the halo is 0.1 um, half the taps' 0.2 um.
+# At 0.2 pdngen dropped every M2-M5 via stack of the first rail below
+# the partitions (VSS at y = 11.88 um) and of the first above them (VDD at
+# 106.65 um) but at the channels, and in run signoff-10 the strip's VSS
+# dropped 11.16% under slice 0; at 0.1 all 170 stacks of each rail stay.
 if {$level eq "tarland_lsu"} {
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells {lsu_slice lsu_frontend} -halo [list 0.5 $partition_halo 0.5 $partition_halo]
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells {lsu_slice lsu_frontend} -halo {0.5 0.1 0.5 0.1}
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
