@@ -326,9 +326,13 @@ proc input_hold_cells {margin min_setup cell} {
 # the far pins keep their siblings' latency: hung on the leaf net in run
 # flow-11, lane_row[98]'s clock came 54 ps after its leaf's output and
 # broke the port-register skew limit (62.6 ps against 55.6). A leaf net
-# driven by a clock gate keeps the buffer on itself. Timing must be read
-# first. Returns the buffers inserted.
-proc clock_far_sinks {max_slew buffer_master} {
+# driven by a clock gate keeps the buffer on itself. The pins of one net
+# are grouped into boxes of at most reach um a side, each with a buffer of
+# its own: at the top, one buffer for a leaf's pins in the strip and one
+# in the north margin was legalized in the strip, 230 um from the north
+# pin, whose slew then read 341 ps at TT in run signoff-10. Timing must be
+# read first. Returns the buffers inserted.
+proc clock_far_sinks {max_slew buffer_master reach} {
   set block [ord::get_db_block]
   set far [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
@@ -344,7 +348,8 @@ proc clock_far_sinks {max_slew buffer_master} {
   }
   set inserted [list]
   set index 0
-  dict for {net_name loads} $far {
+  set reach_dbu [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  dict for {net_name pins} $far {
     set leaf [$block findNet $net_name]
     set parent "NULL"
     foreach driver [$leaf getITerms] {
@@ -352,22 +357,54 @@ proc clock_far_sinks {max_slew buffer_master} {
         set parent [[[$driver getInst] findITerm A] getNet]
       }
     }
-    while {[$block findInst clock_far_$index] ne "NULL"} {
+    foreach loads [group_by_box $pins $reach_dbu] {
+      while {[$block findInst clock_far_$index] ne "NULL"} {
+        incr index
+      }
+      set inst [buffer_loads $buffer_master clock_far_$index clock_far_net_$index $loads]
+      set source $net_name
+      if {$parent ne "NULL"} {
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $parent
+        set source [$parent getName]
+      }
+      puts [format "clock far sinks: %d pins of %s on %s, driven from %s" [llength $loads] $net_name [$inst getName] $source]
+      lappend inserted [$inst getName]
       incr index
     }
-    set inst [buffer_loads $buffer_master clock_far_$index clock_far_net_$index $loads]
-    set source $net_name
-    if {$parent ne "NULL"} {
-      set input [$inst findITerm A]
-      $input disconnect
-      $input connect $parent
-      set source [$parent getName]
-    }
-    puts [format "clock far sinks: %d pins of %s on %s, driven from %s" [llength $loads] $net_name [$inst getName] $source]
-    lappend inserted [$inst getName]
-    incr index
   }
   return $inserted
+}
+
+# Group instance pins into boxes of at most size database units a side
+# Each pin joins the first group whose box still fits with it. Returns
+# the groups' pin lists.
+proc group_by_box {iterms size} {
+  set boxes [list]
+  set groups [list]
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set joined 0
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+      lassign [lindex $boxes $i] x0 y0 x1 y1
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+      if {$x1 - $x0 <= $size && $y1 - $y0 <= $size} {
+        lset boxes $i [list $x0 $y0 $x1 $y1]
+        lset groups $i [concat [lindex $groups $i] [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend boxes [list $x $y $x $y]
+      lappend groups [list $iterm]
+    }
+  }
+  return $groups
 }
 
 # Late arrival at a pin, in ps

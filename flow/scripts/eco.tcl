@@ -65,8 +65,10 @@ puts "eco: repair_design done"
 # TT: the front end's worst pin read 68.7 ps at SS in the flow and 61.7
 # ps at TT in run signoff-9 (clock_far_sinks in clock_hang.tcl). The new
 # buffers are changed cells, so their clock nets are routed again below;
-# the timing repairs that follow see them.
-set far_buffers [clock_far_sinks 55.0 BUFx4_ASAP7_75t_L]
+# the timing repairs that follow see them. Each buffer serves pins within
+# a 60 um box, which holds each net's far sinks in the partitions in run
+# flow-12 (up to 51.9 um across and 55.1 um high, in the slice).
+set far_buffers [clock_far_sinks 55.0 BUFx4_ASAP7_75t_L 60.0]
 puts "eco: [llength $far_buffers] clock buffers for far sinks"
 
 # Make collector delay cells faster where setup or slew is short
