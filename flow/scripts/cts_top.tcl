@@ -13,10 +13,13 @@ file mkdir $report_dir
 read_sdc $::env(SDC_FILE)
 
 # Set the wire models and routing layers
-# The platform estimates clock wires at M2's resistance; the tree runs on
-# M4 to M7, so M5 stands for it.
+# Clock wires are estimated at M5's capacitance and twice its resistance
+# (kohm and fF per um). At M5's own values the routed east clusters of
+# run flow-11 came 93 to 210 ps later than their estimate at the slow
+# corner. At twice the resistance the estimate of that tree came within
+# 2 ps of the routed registers' mean at both corners.
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance 3.86e-2 -capacitance 1.716e-1
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set_dont_use $dont_use_patterns
@@ -55,11 +58,14 @@ puts "cts: [llength $partitions] partition clock pins taken off the tree"
 # wire, so the two kinds of register were 120 ps apart at the slow corner
 # and 160 ps at the fast one, and hold repair put 1,667 delay cells into
 # the completion table and broke its setup by 1.04 ns. The far registers
-# are hung in clusters below, like the partitions.
+# are hung in clusters below, like the partitions, the east region's
+# apart from the strip's.
 set cluster_size 24
 set west [expr {round([[odb::dbDoubleProperty_find $block west_region] getValue] * $dbu)}]
+set east_edge [expr {[[$block getDieArea] xMax] - round($east_region * $dbu)}]
 set clock_net [[$block findBTerm clk] getNet]
-set far [list]
+set strip [list]
+set east [list]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -69,15 +75,18 @@ foreach iterm [$clock_net getITerms] {
   if {!$found} {
     lassign [$inst getLocation] x y
   }
-  if {$x > $west} {
-    lappend far [list $x $y $iterm]
+  if {$x > $east_edge} {
+    lappend east [list $x $y $iterm]
+  } elseif {$x > $west} {
+    lappend strip [list $x $y $iterm]
   }
 }
-set clusters [split_sinks $far $cluster_size]
-foreach sink $far {
+set clusters [split_sinks $strip $cluster_size]
+set east_clusters [split_sinks $east $cluster_size]
+foreach sink [concat $strip $east] {
   [lindex $sink 2] disconnect
 }
-puts "cts: [llength $far] registers outside the west region taken off the tree, in [llength $clusters] clusters"
+puts "cts: [expr {[llength $strip] + [llength $east]}] registers outside the west region taken off the tree, in [llength $clusters] strip and [llength $east_clusters] east clusters"
 
 # Build the tree of the west region's registers and gates
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
@@ -113,7 +122,8 @@ proc insertion_delay {master_name corner} {
 
 # List what hangs on the tree: each partition at its clock pin, each
 # cluster at its middle, with the slow corner's delay that it needs
-# beyond its way from the clock pin (0.66 ps per um of repeated wire)
+# beyond its way from the clock pin (0.75 ps per um of repeated wire, as
+# slice 3's 92 um hops read at twice M5's resistance)
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -142,16 +152,44 @@ foreach cluster $clusters {
   lappend hangs [list clock_cluster$index [lmap sink $cluster {lindex $sink 2}] $none $bx $by]
   incr index
 }
+
+# Give each east cluster a buffer at its centre
+# The east clusters share one hang on the buffers' inputs, so that a
+# single trunk crosses the die. With a chain of its own each, the routed
+# chains of run flow-11 differed by 32 ps from one another. The offsets
+# are the cluster buffers' delay to their registers.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set east_inputs [list]
+set east_sites [list]
+set index 0
+foreach cluster $east_clusters {
+  lassign [cluster_centre $cluster] bx by
+  set buffer [odb::dbInst_create $block $buffer_master clock_east${index}_clkbuf]
+  set buffer_net [odb::dbNet_create $block clock_east${index}_clk]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  foreach sink $cluster {
+    [lindex $sink 2] connect $buffer_net
+  }
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  lappend east_inputs [$buffer findITerm A]
+  lappend east_sites [list $bx $by]
+  incr index
+}
+lassign [cluster_centre $east_sites] bx by
+set east_hang [list clock_east $east_inputs {slow 38.0 fast 23.0} $bx $by]
+
 set needed 0.0
-foreach hang $hangs {
+foreach hang [concat $hangs [list $east_hang]] {
   lassign $hang name iterms insertion bx by
   set way [expr {(abs($port_y - $lane_dbu) + abs($bx - $port_x) + abs($lane_dbu - $by)) / double($dbu)}]
-  set needed [expr {max($needed, [dict get $insertion slow] + 30.0 + 0.66 * $way)}]
+  set needed [expr {max($needed, [dict get $insertion slow] + 30.0 + 0.75 * $way)}]
 }
 
 # Delay the west region's tree at its root
 # Every far hang needs the top's registers clocked at least as late as its
-# own way and insertion delay, 797 ps at the slow corner for slice 3. One
+# own way and insertion delay, 892 ps at the slow corner for slice 3. One
 # chain of BUFx12 between the clock pin and the tree delays every west
 # register alike, so that the gates and the free registers share it.
 set west_mean [dict get [register_means clk] slow]
@@ -198,9 +236,17 @@ puts [format "cts: %d delay buffers at the root, the west region's registers at 
 # the west region take the tree's own nets.
 lassign [walk_tree clk] taps registers
 set misses [hang_on_tree_corners clk $hangs $taps BUFx12_ASAP7_75t_L {slow 30.0 fast 15.0} 20.0 1000.0 $lane 100.0 BUFx12_ASAP7_75t_L]
+
+# Hang the east clusters' trunk on the tree
+# The trunk's repeaters are 50 um apart, half the other hangs' step. The
+# fast corner shortens the buffers' delay much more than the wires', and
+# on run flow-11's tree the 900 um trunk at a 100 um step arrived 60 ps
+# later against the registers' mean than at the slow corner, at 50 um
+# 45 ps.
+lappend misses {*}[hang_on_tree_corners clk [list $east_hang] $taps BUFx12_ASAP7_75t_L {slow 30.0 fast 15.0} 20.0 1000.0 $lane 50.0 BUFx12_ASAP7_75t_L]
 foreach entry $misses {
   lassign $entry name miss
-  if {$name in [lmap inst $partitions {$inst getName}]} {
+  if {$name in [concat [lmap inst $partitions {$inst getName}] clock_east]} {
     puts "cts: $name misses its targets by [dict map {c v} $miss {format %+.0f $v}] ps"
   }
 }
