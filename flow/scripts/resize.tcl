@@ -35,11 +35,10 @@ puts "resize: [array size master_before] cells and [array size pins_before] sign
 global_route -start_incremental -allow_congestion
 
 # Repair slew and capacitance
-if {$level eq "lsu_slice"} {
-  repair_design -slew_margin 10 -cap_margin 5 -max_wire_length 80
-} else {
-  repair_design -slew_margin 10 -cap_margin 5
-}
+# The ECO stage's 80 um wire limit is not repeated here: on the slice of
+# run flow-12 it found 491 routed nets longer, buffered them all and took
+# the slack from -0.139 to -0.193 ns.
+repair_design -slew_margin 10 -cap_margin 5
 puts "resize: repair_design done"
 
 # Repair setup, with larger scan flops allowed
