@@ -45,7 +45,8 @@ They sit flush with the north edge, and their lower edge must land on the 2.16 u
 The requirement asks for an outline of about 8:1, and the partition widths follow from the starting utilizations, so the height is the one on that grid that brings the outline nearest 8:1.
 At the RTL of the last run that is 94.32 um (7.98:1); 92.16 um gives 8.3:1 and 96.48 um leaves the slice's width to its SRAMs, at 38.1% utilization.
 The outline is the strip, the partition row and a north margin of eight full rows for the collector's input buffers.
-Taps and the top's grid keep 0.2 um above and below a partition, which leaves every row of the strip and the margin whole (42 rows under the front end, eight above it).
+Taps keep 0.2 um above and below a partition, which leaves every row of the strip and the margin whole (42 rows under the front end, eight above it).
+The top's grid keeps 0.1 um there, because at 0.2 um pdngen dropped the via stacks of the rails next to the partitions (the strip's VSS rail at y = 11.88 um kept 16 of its 170), and sign-off read 11.16% of VSS drop along that rail in run signoff-10.
 At the SRAM halo of 1.08 um they cut the four lowest rows of the margin, and the tree stage found no site for the collector's buffers and their hold cells in the four that were left.
 Revision B removes 10% of the outline's height from the north, and the partition height becomes the next lower value on the same grid.
 
@@ -452,7 +453,9 @@ The registers' mean is 919 ps at SS and 561 ps at FF.
 The misses of opposite sign come from the chain's buffers, which are faster at FF than the repeated wire to the far hangs.
 The 5% derates on these long paths cost the collector's inputs up to 30 ps of hold at FF, so their port buffers are HB4xp67 delay cells, which leaves 12 ps of setup at SS.
 The constraints are read only once the tree is complete, because OpenSTA cannot replace an input delay that has a reference pin, and a reading before the hangs had kept a register 74 ps later at FF than the one that sign-off chooses.
-The top is built against the partitions' views written after their trees (``VIEW_SOURCE=cts``, in ``build/early``), so that it need not wait for their routing; sign-off and flat timing read the views of the routed partitions.
+The top is floorplanned and placed against the partitions' views written after their trees (``VIEW_SOURCE=cts``, in ``build/early``), so that those stages need not wait for their routing.
+From its tree on, the top reads the routed partitions' views, as sign-off and flat timing do.
+The early views put a partition's clock to output 25 to 37 ps (median) later at FF than the routed block's, and a top whose tree and repairs were built on them read -0.026 ns of hold in the flow and -0.038 ns in sign-off (runs flow-11 and signoff-10).
 
 Routing
 -------
@@ -469,11 +472,15 @@ The ECO stage then repairs the routed block on its extracted wires and routes th
 ``flow/scripts/extract.tcl`` extracts the routed block in a session of its own, and ``flow/scripts/eco.tcl`` repairs slew and capacitance with a margin of 20% and 10%, setup with the larger scan flops allowed, and hold with the delay cells.
 Where a collector input buffer misses hold and has 100 ps of setup to spare, it first becomes an HB4xp67 delay cell (185 of the front end's 1,146 in run flow-9), so that hold repair adds fewer cells to the front end's full north rows.
 Where such a delay cell's net reads above 250 ps of slew, the cell becomes a BUFx4 and an HB4xp67 beside its loads takes the delay back, since every delay cell drives a long wire at about 410 ps against the 320 ps limit (run flow-11).
-Before the repairs, the clock pins above 55 ps of slew at SS get one buffer per clock net at their centre; after hold repair, an input endpoint with less than 15 ps of hold whose path has no delay cell gets an HB1xp67 at its pin, since sign-off read input paths up to 12 ps below the flow (run signoff-9); and in the slice repair also keeps every wire within 80 um, since the broadcast feedthroughs run from pin buffer to pin buffer.
+Before the repairs, the clock pins above 55 ps of slew at SS get a buffer for each 60 um box of a clock net's far pins, at their centre and driven from the leaf buffer's input, so that they keep their siblings' latency (hung on the leaf net, the front end's far register came 54 ps later and failed port-register skew in run signoff-10).
+After hold repair, an input endpoint with less than 15 ps of hold gets an HB1xp67 at its pin, since sign-off read input paths up to 12 ps below the flow (run signoff-9), unless its path passes a collector input's own delay cell, whose long net the extra loads would slow past the slew limit.
+In the slice, repair also keeps every wire within 80 um, since the broadcast feedthroughs run from pin buffer to pin buffer.
 It then legalizes the changes with every unchanged cell on a clock net locked, destroys the wires of every signal net (and of the clock nets that reach a changed or moved cell), and routes every net globally again: an incremental route kept the unchanged nets' routes and overflowed where the new cells went (``GRT-0115``), and the clock nets keep their wires because, routed anew, the top's long clock hangs came out differently and missed hold by 47 ps.
 ``flow/scripts/eco_route.tcl`` routes in detail in up to three passes of their own sessions, the first one every net, each later one after destroying the wires of the nets that the pass before left in a violation or on a pin without access (DRT-1231).
 After a clean pass, a collector delay cell with less than 10 ps of setup, or above 300 ps of slew, becomes the slowest of HB3xp67, HB2xp67, HB1xp67 and BUFx4 that meets both and keeps 15 ps of hold, and its two nets are routed again.
 The router misread a block that had been extracted, or edited, in the same session (591,091 violations a third of the way into its first round), which is why each step has its own session.
+The ECO stage routes every net again, so its repairs are judged on wires that it has not yet drawn: on the slice of run flow-11, 34 pins missed the slew limit after its last pass, and a few drivers, such as a register at 263 ps of slew into 26 fF, sat on setup paths that its estimates had passed.
+``flow/scripts/resize.tcl`` therefore repairs slew, setup and hold once more on the last pass's extraction, legalizes the changes as the ECO stage does, destroys the wires of the nets that reach a changed or moved cell only, and closes the incremental global route; ``eco_route.tcl`` then routes those nets in up to three passes.
 ``flow/scripts/final.tcl`` swaps the LVT logic cells of the worst paths below 5 ps of slack to their SLVT twins, one a round, each kept only where the paths through it keep 15 ps of hold (437 in the slice of run flow-11), fills the empty sites with decaps and fillers, connects every supply, writes the database, DEF and netlist, and extracts parasitics with the kit's rules.
 The GDS is streamed by KLayout from the DEF with the cells' layouts merged (and, at the top, the partitions'), and each partition's abstract and three Liberty views (slow, typical, fast) are written in one session per corner from the SDC without driving cells.
 
