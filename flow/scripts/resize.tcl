@@ -34,20 +34,26 @@ record_block $block
 puts "resize: [array size master_before] cells and [array size pins_before] signal nets recorded"
 global_route -start_incremental -allow_congestion
 
-# Repair slew and capacitance
-# The ECO stage's 80 um wire limit is not repeated here: on the slice of
-# run flow-12 it found 491 routed nets longer, buffered them all and took
-# the slack from -0.139 to -0.193 ns.
-repair_design -slew_margin 10 -cap_margin 5
-puts "resize: repair_design done"
+# Repair slew, capacitance and setup, but in the slice
+# On the slice of run flow-12 these repairs changed 1,775 cells, the
+# legalizer moved 1,574 more, and of the 7,453 nets to route again two
+# routing passes left 6,000 violations and -0.221 ns, where the ECO stage
+# had left -0.139 ns. Its slack is left to the ECO stage and the final
+# stage's swaps, and only its hold is repaired here. The ECO stage's 80 um
+# wire limit is not repeated: on that slice it found 491 routed nets
+# longer and buffered every one.
+if {$level ne "lsu_slice"} {
+  repair_design -slew_margin 10 -cap_margin 5
+  puts "resize: repair_design done"
 
-# Repair setup, with larger scan flops allowed
-# The changed nets are timed on their incremental global routes, which
-# read faster than routed wires (see the ECO stage), hence the margin.
-unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
-set_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
-puts "resize: setup repair done"
+  # Allow the larger scan flops for setup
+  # The changed nets are timed on their incremental global routes, which
+  # read faster than routed wires (see the ECO stage), hence the margin.
+  unset_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
+  repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffer_removal
+  set_dont_use {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
+  puts "resize: setup repair done"
+}
 
 # Repair hold at both corners, with the delay cells
 unset_dont_use $hold_delay_cells
