@@ -481,6 +481,7 @@ After a clean pass, a collector delay cell with less than 10 ps of setup, or abo
 The router misread a block that had been extracted, or edited, in the same session (591,091 violations a third of the way into its first round), which is why each step has its own session.
 The ECO stage routes every net again, so its repairs are judged on wires that it has not yet drawn: on the slice of run flow-11, 34 pins missed the slew limit after its last pass, and a few drivers, such as a register at 263 ps of slew into 26 fF, sat on setup paths that its estimates had passed.
 ``flow/scripts/resize.tcl`` therefore repairs slew, setup and hold once more on the last pass's extraction, legalizes the changes as the ECO stage does, destroys the wires of the nets that reach a changed or moved cell only, and closes the incremental global route; ``eco_route.tcl`` then routes those nets in up to three passes.
+In the slice it repairs hold only: there its full repair changed 1,775 cells, and two routing passes over the 7,453 nets that the changes and the legalizer freed left 6,000 violations and -0.221 ns, against the ECO stage's -0.139 ns (run flow-12).
 ``flow/scripts/final.tcl`` swaps the LVT logic cells of the worst paths below 5 ps of slack to their SLVT twins, one a round, each kept only where the paths through it keep 15 ps of hold (437 in the slice of run flow-11), fills the empty sites with decaps and fillers, connects every supply, writes the database, DEF and netlist, and extracts parasitics with the kit's rules.
 The GDS is streamed by KLayout from the DEF with the cells' layouts merged (and, at the top, the partitions'), and each partition's abstract and three Liberty views (slow, typical, fast) are written in one session per corner from the SDC without driving cells.
 

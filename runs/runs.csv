@@ -156,3 +156,7 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 155,flow-11,lsu_frontend,ECO and final (collector delay cells at their loads; second pass BUFx4 on col_valid),0.009,0.000,0.004,0,0,38548,
 156,flow-11,tarland_lsu,placement (density 0.55; outline 916.002 um),-0.012,-0.180,-0.011,0,,16877,2868.2
 157,flow-11,tarland_lsu,ECO and final (early partition views),0.009,0.000,-0.026,166,0,19526,
+158,flow-12,lsu_frontend,ECO and resize stages and final (far sink on its leaf input),0.008,0.000,0.005,0,0,38554,
+159,flow-12,lsu_slice,resize stage with full repair (stopped in its third routing pass),-0.221,-18.006,0.002,,6000,,
+160,flow-12,lsu_slice,ECO and hold-only resize stages and final,-0.086,-5.387,0.004,358,0,41781,
+161,flow-12,tarland_lsu,placement (partition grid halo 0.1 um),-0.012,-0.180,-0.011,0,,16877,2868.2
