@@ -88,7 +88,30 @@ The top's floorplan, grid and placement ran again with the scripts of ``054f926`
 Its placement is flow-11's to the cell (-0.012 ns, hold -0.011 ns, 16,877 cells), and its new grid keeps all 170 M2-M5 via stacks on the strip's VSS rail at y = 11.88 um and on every other rail (counted on ``4_pdn.odb``; 16 in flow-11).
 Its tree stage, with the scripts of ``d259218`` and the partitions' routed views of this run, hung the east clusters on one trunk (19 repeaters, against 175 for the 37 other hangs and about 389 in all before), and read the top's registers at a mean of 945 ps (slow) and 587 ps (fast) on the corrected estimate; the partitions missed their targets by -36 to -17 ps at the slow corner and +15 to +58 ps at the fast one, and the east trunk by -16 and +28 ps.
 After its repair the stage read +0.018 ns and +0.003 ns of hold; on global-route wires -0.020 ns and -0.084 ns of hold, with an overflow of 333 (378 in flow-11).
-Its detailed routing and later stages were still running when this record was written, so none of the top's routed figures, and no sign-off of it, belong to this run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - flow-11 (early views)
+     - flow-12 (routed views from the tree on)
+   * - Detailed routing, violations after the last round
+     - 1
+     - 4
+   * - Routed block, extracted
+     - 
+     - -0.039 ns, hold -0.022 (SS) and -0.035 ns (FF), 99 slew misses
+   * - ECO stage
+     - 22 far clock sinks buffered; 549 added, 98 resized; overflow 166
+     - 28 far-sink buffers (one per 60 um box); 334 added, 59 resized
+   * - First routing pass
+     - 0 violations, 9 slew misses
+     - 0 violations; +0.001 ns, hold +0.007 (SS) and -0.016 ns (FF), 8 slew misses
+   * - Resize stage
+     - (none)
+     - 66 cells added and 4 resized, mostly for hold; 298 nets to route again
+
+The resize stage's first routing pass was still running when this record was written (1,279 violations after its first round), so the top's final database, its GDS and its sign-off do not belong to this run yet.
 
 Scripts and stage keys
 ----------------------

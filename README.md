@@ -14,11 +14,11 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 The design is **not signed off**. `lsu_frontend` passes sign-off at this commit (run signoff-11, SIGNOFF PASS, 27 checks); `lsu_slice` and `tarland_lsu` do not.
 The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures stand in the table below where no later run measured them.
 The partitions' figures below come from runs flow-12 and signoff-11 (runs/flow-12.rst, runs/signoff-11.rst): the front end's and the slice's ECO, resize, final and view stages ran with the scripts of this run, and their earlier stages are flow-11's, with keys moved by hand where the changes did not reach them (runs/flow-12.rst names each); `make` finds nothing to do for either partition at this commit.
-The top's figures are still those of runs flow-11 and signoff-10, on a top built on the partitions' early views; run flow-12 rebuilt its floorplan, grid and placement with this run's scripts, and its tree and later stages, which now read the partitions' routed views, had not finished when this commit was made.
+The top's sign-off figures are still those of runs flow-11 and signoff-10, on a top built on the partitions' early views; run flow-12 rebuilt it with this run's scripts through its ECO stage, on the partitions' routed views from its tree on, and its resize and final stages had not finished when this commit was made.
 
 - **Front end**: signed off. The far clock sink now hangs on its leaf's input, so the port registers spread 26.2 ps against 55.6 (62.6 in signoff-10); the load-side delay cell's paths get input hold cells, and hold at FF reads +0.0035 ns (-0.0035); the new resize stage repaired `col_valid`'s -0.059 ns on the extracted wires. Setup +0.0080 ns, output setup +0.0049 ns, clock slew 42.8 ps, IR 0.30% (an estimate); its floorplan, target and scan shift checks pass.
 - **Slice**: hold is repaired on the routed wires (+0.004 ns in the flow, -0.018 in flow-11), and its routing ends clean. Its final database reads -0.086 ns (flow-11: -0.066 ns), TNS -5.4 ns, 19 slew misses in the flow (34), on the same last-group test's `pop` into the FIFO's pointers. A full slew and setup repair on the routed slice was tried and made it worse (-0.221 ns and 6,000 routing violations after two passes), so the slice's resize stage repairs hold only.
-- **Top**: its grid now keeps the via stacks of the rails beside the partitions, whose loss on the strip's top VSS rail caused signoff-10's 11.16% (recomputed at 1.51% with the stacks added, an estimate); its tree estimates clock wires at twice M5's resistance and hangs the east clusters on one trunk, which on flow-11's placement put every clk port register within the skew limit on the tree stage's own estimate. Neither is routed yet.
+- **Top**: its grid now keeps the via stacks of the rails beside the partitions, whose loss on the strip's top VSS rail caused signoff-10's 11.16% (recomputed at 1.51% with the stacks added, an estimate); its tree estimates clock wires at twice M5's resistance and hangs the east clusters on one trunk, which on flow-11's placement put every clk port register within the skew limit on the tree stage's own estimate. Rebuilt through its ECO stage in flow-12, it reads +0.001 ns and -0.016 ns of hold at FF in the flow with 0 routing violations; its final database and sign-off are still to come.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -64,7 +64,7 @@ Open (each with its figure in signoff/pending or runs/):
 - The slice's timing: -0.086 ns in sign-off (run signoff-11; -0.066 in signoff-10), on the last-group test's `pop` from `u_serializer.fresh` through the select tree, the compare and the 256-lane last-group test to the FIFO's pointers; three restructurings of the loop are in runs/serializer-1.rst, and none closes it. Its placement misses the placed-slack gate (-0.074 ns against -0.055).
 - The slice's other open sign-off items (run signoff-11): output setup -0.086 ns on the feedthroughs (93 endpoints), clock slew 101.1 ps at 6 pins, port-register skew 59.4 ps against 55.6 (the `loaded_lanes` registers early), and 19 slew pins up to 0.385 ns on nets that the ECO stage's routing passes routed longer than its repair's estimates; its figures are not recorded.
 - The slice's congestion: 299 overflow after the tree (run flow-11) and 358 in the ECO stage's global route (run flow-12); its routing ends clean nonetheless.
-- The top: its flow-11 database, built on the partitions' early views, read in a partial sign-off on their routed views (run signoff-10) -0.012 ns, hold -0.038 ns at FF into the completion relays, port-register skew 0.166 ns against 0.056, clock slew 341 ps at 47 pins, 9 slew pins, IR drop 11.16% on VSS in the strip against 1% and 1.30% on VDD, and a global-route overflow of 378. Run flow-12 mends the causes found in those reports: the grid's lost via stacks beside the partitions (VSS), the tree's clock-wire estimate and the east clusters' separate chains (port skew), one far-sink buffer for pins 230 um apart (clock slew), and the early views' clock to output (hold); it rebuilt the top through placement with those scripts, and its later stages had not finished when this commit was made. The VDD drop sits at a cluster of clock repeaters in the strip (0.64 mW in 16 x 5 um), which the shared east trunk should thin out; that is not yet measured. Its drc has not been run on any recent GDS.
+- The top: its flow-11 database, built on the partitions' early views, read in a partial sign-off on their routed views (run signoff-10) -0.012 ns, hold -0.038 ns at FF into the completion relays, port-register skew 0.166 ns against 0.056, clock slew 341 ps at 47 pins, 9 slew pins, IR drop 11.16% on VSS in the strip against 1% and 1.30% on VDD, and a global-route overflow of 378. Run flow-12 mends the causes found in those reports: the grid's lost via stacks beside the partitions (VSS), the tree's clock-wire estimate and the east clusters' separate chains (port skew), one far-sink buffer for pins 230 um apart (clock slew), and the early views' clock to output (hold); it rebuilt the top with those scripts through its ECO stage (0 routing violations, +0.001 ns and -0.016 ns of hold at FF in the flow, 8 slew misses), and its resize and final stages had not finished when this commit was made. The VDD drop sits at a cluster of clock repeaters in the strip (0.64 mW in 16 x 5 um), which the shared east trunk should thin out; that is not yet measured. Its drc has not been run on any recent GDS.
 - Revision B has run only through the power grid (run revb-grid-2), the top on stand-in views of the partitions; no top pin is displaced against the base, and the partitions start at 52.8% (slice) and 55.5% (front end) against the requirements' estimates of 48% and 53%. With the slice of run slice-place-5 its legalization leaves 18 cells without a site (`DPL-0036`). The floorplan check holds each revision B partition to the base's width and reports its utilization (52.8% and 55.6%). These figures are of the frozen serializer's 175.608 um slice; the base slice is now 180.360 um wide, and revision B was not built again.
 
 ## Running it
