@@ -13,7 +13,7 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 
 The design is **not signed off**. `lsu_frontend` passes sign-off at this commit (run signoff-11, SIGNOFF PASS, 27 checks); `lsu_slice` and `tarland_lsu` do not.
 The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures stand in the table below where no later run measured them.
-The partitions' figures below come from runs flow-12 and signoff-11 (runs/flow-12.rst, runs/signoff-11.rst): the front end's and the slice's ECO, resize, final and view stages ran with the scripts of this run, and their earlier stages are flow-11's, with keys moved by hand where the changes did not reach them (runs/flow-12.rst names each); `make` finds nothing to do for either partition at this commit.
+The partitions' figures below come from runs flow-12 and signoff-11 (runs/flow-12.rst, runs/signoff-11.rst): the front end's and the slice's ECO, resize, final and view stages ran with the scripts of this run, and their earlier stages are flow-11's, with keys moved by hand where the changes did not reach them (runs/flow-12.rst names each); their databases carry the keys of commit `d259218`, and `make` finds nothing to do for either partition at this commit. The front end's sign-off ran at commit `cfefa57` and the slice's at `d259218`, on those same databases.
 The top's sign-off figures are still those of runs flow-11 and signoff-10, on a top built on the partitions' early views; run flow-12 rebuilt it with this run's scripts through its ECO stage, on the partitions' routed views from its tree on, and its resize and final stages had not finished when this commit was made.
 
 - **Front end**: signed off. The far clock sink now hangs on its leaf's input, so the port registers spread 26.2 ps against 55.6 (62.6 in signoff-10); the load-side delay cell's paths get input hold cells, and hold at FF reads +0.0035 ns (-0.0035); the new resize stage repaired `col_valid`'s -0.059 ns on the extracted wires. Setup +0.0080 ns, output setup +0.0049 ns, clock slew 42.8 ps, IR 0.30% (an estimate); its floorplan, target and scan shift checks pass.
