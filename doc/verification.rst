@@ -253,8 +253,8 @@ Six units were rebuilt after the RTL freeze: four to take a same-cycle decision 
      - the lane data registers in every cycle from a common power-up state, and the rest of the text against the frozen module
      - about 10 seconds
 
-The revised serializer finds each bank's lowest remaining lane's row with a tree of two-way selects, and holds the lanes still to serve in two registers: ``left_lanes``, the lanes that the last group left (zero after a last group or an idle cycle), and ``loaded_lanes``, the next instruction's lanes, taken in every enabled cycle, with ``fresh`` saying which one holds them. ``pending`` is then the wire ``left_lanes | (fresh & loaded_lanes)``, so the last-group test no longer selects the lanes' next value.
-``equiv_make`` pairs the two modules' signals by name, the frozen ``pending`` register with the revised ``pending`` wire among them, and ``equiv_simple -seq 1`` proves each pair equal by SAT from equal pairs one step before; ``equiv_status -assert`` fails on any pair left unproven. All 1,326 pairs are proven. Since registers are matched by name, the proof shows that the revised serializer steps as the frozen one from any common state; it says nothing of a power-up state that differs between them before the first load of the lanes, which neither copy resets.
+The revised serializer finds each bank's lowest remaining lane's row with a tree of two-way selects, and holds the lanes still to serve in two registers: ``left_lanes``, the lanes that the last group left (zero after a last group or an idle cycle), and ``loaded_lanes``, the next instruction's lanes, taken in every enabled cycle, with ``fresh`` saying which one holds them. ``pending`` is then the wire ``left_lanes | (fresh & loaded_lanes)``, so the last-group test no longer selects the lanes' next value. Each share of 32 lanes, with its copy of ``fresh``, sits behind a clock gate of its own with the same clock, enable and test enable, since under one gate synthesis merged the eight copies of ``fresh`` into one register of 256 loads.
+``equiv_make`` pairs the two modules' signals by name, the frozen ``pending`` register with the revised ``pending`` wire among them, and ``equiv_simple -seq 1`` proves each pair equal by SAT from equal pairs one step before; ``equiv_status -assert`` fails on any pair left unproven. All 1,316 pairs are proven (1,326 when the lanes had one gate). Since registers are matched by name, the proof shows that the revised serializer steps as the frozen one from any common state; it says nothing of a power-up state that differs between them before the first load of the lanes, which neither copy resets.
 A SymbiYosys miter of the select tree alone against the frozen serializer by k-induction was still running after 10 minutes at depth 2, and was stopped.
 For this unit ``--break`` makes a select node take the upper half's row first, and 344 pairs are then left unproven; a copy that loads ``fresh`` from the last-group test alone, without the idle cycles, leaves 256.
 

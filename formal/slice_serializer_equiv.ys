@@ -4,9 +4,11 @@
 # lsu_slice_serializer_frozen), the current serializer and the clock gate
 # wrapper into src/.
 #
-# The two keep the same clock gates and, but for the lanes, the same
-# registers. The revised serializer holds the lanes in left_lanes,
-# loaded_lanes and fresh, and its pending is a wire of those three; the
+# The two keep the same registers but for the lanes. The revised
+# serializer holds the lanes in left_lanes, loaded_lanes and fresh, each
+# share of 32 lanes behind a clock gate of its own with the frozen
+# pending gate's clock, enable and test enable, and its pending is a wire
+# of those three; the
 # proof matches signals by name (equiv_make), the frozen pending register
 # with that wire among them, and proves each matched register's next state,
 # each gate's enable, each output and pending equal, given equal matched

@@ -32,7 +32,6 @@ module lsu_slice_serializer (
 );
 
   reg         busy;
-  wire        pending_clk;
 
   // Lanes still to serve
   // pending is the left-over lanes, or, in the cycle after a last group or
@@ -109,18 +108,33 @@ module lsu_slice_serializer (
   // Loading them here rather than selecting them at the head keeps the FIFO's multiplexer off the loop's start.
   wire take_next = ~head_valid | last;
 
-  lsu_clock_gate u_pending_gate (
-    .clk(clk),
-    .enable(head_valid | bc_valid),
-    .test_enable(scan_en),
-    .gated_clk(pending_clk)
-  );
+  // Give each share of the lanes a clock gate of its own
+  // The shares' gates take the same clock, enable and test enable, so the
+  // registers load as under one gate. With one gate, the eight copies of
+  // fresh had one clock and one input, and synthesis merged them into one
+  // register of 256 loads, whose buffers took 0.14 ns of the serializer's
+  // loop (u_serializer.fresh[0] to u_fifo.lane_next_slot[2], -0.086 ns at
+  // SS in run signoff-11). On gates of their own they stay eight.
+  genvar share_gate;
 
-  always @(posedge pending_clk) begin
-    left_lanes <= head_valid ? left_over : 256'b0;
-    loaded_lanes <= next_lanes;
-    fresh <= {8{take_next}};
-  end
+  generate
+    for (share_gate = 0; share_gate < 8; share_gate = share_gate + 1) begin : g_share
+      wire share_clk;
+
+      lsu_clock_gate u_pending_gate (
+        .clk(clk),
+        .enable(head_valid | bc_valid),
+        .test_enable(scan_en),
+        .gated_clk(share_clk)
+      );
+
+      always @(posedge share_clk) begin
+        left_lanes[32 * share_gate +: 32] <= head_valid ? left_over[32 * share_gate +: 32] : 32'b0;
+        loaded_lanes[32 * share_gate +: 32] <= next_lanes[32 * share_gate +: 32];
+        fresh[share_gate] <= take_next;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
