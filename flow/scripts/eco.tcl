@@ -60,6 +60,98 @@ unset_dont_use *_ASAP7_75t_SL
 set_dont_use $dont_use_patterns
 puts "eco: repair_design done"
 
+# Straighten the slice's broadcast feedthroughs
+# A feedthrough is a chain of buffers from the bc_in port to its bc_out
+# port. The legalizer had put some of the chain's buffers far off its
+# route: on flow-12's final slice, 114 of 559 chains were more than 15%
+# longer than the straight way, up to 343 um against 180, and
+# bc_in_lane_row[111], whose pins lie at y = 58 um beside the SRAMs, went
+# down to y = 14 um and up again and missed by 0.086 ns at SS in run
+# signoff-11. Each such chain's inner buffers move to even steps on the
+# straight line between its port buffers, at the pins' height or at 45 um
+# where the pins lie beside the SRAMs (their bottom edge is at 47.5 um),
+# and the legalization below puts them on the nearest free sites (at
+# most 3 um away in a trial on that final slice, after which every chain
+# was under 280 um).
+proc feedthrough_chains {block} {
+  set chains [list]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match bc_out_* $name]} {
+      continue
+    }
+    set cells [list]
+    set net [$bterm getNet]
+    set reached 0
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend cells $driver
+      set net [[$driver findITerm A] getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        set reached 1
+        break
+      }
+    }
+    if {$reached} {
+      lassign [$bterm getFirstPinLocation] found pin_x pin_y
+      lappend chains [list $name $pin_y [lreverse $cells]]
+    }
+  }
+  return $chains
+}
+proc chain_length {cells} {
+  set length 0
+  lassign [[lindex $cells 0] getLocation] px py
+  foreach cell [lrange $cells 1 end] {
+    lassign [$cell getLocation] x y
+    set length [expr {$length + abs($x - $px) + abs($y - $py)}]
+    set px $x
+    set py $y
+  }
+  return $length
+}
+proc straighten_feedthroughs {block ratio band_top} {
+  set dbu [$block getDbUnitsPerMicron]
+  set top [expr {round($band_top * $dbu)}]
+  set moved 0
+  set straightened 0
+  foreach chain [feedthrough_chains $block] {
+    lassign $chain name pin_y cells
+    if {[llength $cells] < 3} {
+      continue
+    }
+    lassign [[lindex $cells 0] getLocation] x_in y_in
+    lassign [[lindex $cells end] getLocation] x_out y_out
+    set y [expr {min($pin_y, $top)}]
+    set ideal [expr {abs($x_out - $x_in) + abs($y_in - $y) + abs($y_out - $y)}]
+    if {[chain_length $cells] <= $ratio * $ideal} {
+      continue
+    }
+    set inner [lrange $cells 1 end-1]
+    set count [llength $inner]
+    for {set i 0} {$i < $count} {incr i} {
+      set x [expr {$x_in + round(double($i + 1) / ($count + 1) * ($x_out - $x_in))}]
+      [lindex $inner $i] setLocation $x $y
+      [lindex $inner $i] setPlacementStatus PLACED
+      incr moved
+    }
+    incr straightened
+  }
+  return [list $straightened $moved]
+}
+if {$level eq "lsu_slice"} {
+  lassign [straighten_feedthroughs $block 1.15 45.0] straightened moved_buffers
+  puts "eco: $straightened broadcast feedthroughs straightened, $moved_buffers buffers moved"
+}
+
 # Give far clock sinks a buffer of their own
 # Above 55 ps at SS, the clock pin's slew can exceed sign-off's 60 ps at
 # TT: the front end's worst pin read 68.7 ps at SS in the flow and 61.7
@@ -67,8 +159,16 @@ puts "eco: repair_design done"
 # buffers are changed cells, so their clock nets are routed again below;
 # the timing repairs that follow see them. Each buffer serves pins within
 # a 60 um box, which holds each net's far sinks in the partitions in run
-# flow-12 (up to 51.9 um across and 55.1 um high, in the slice).
-set far_buffers [clock_far_sinks 55.0 BUFx4_ASAP7_75t_L 60.0]
+# flow-12 (up to 51.9 um across and 55.1 um high, in the slice). In the
+# slice a buffer serves a 30 um box, from 50 ps at SS: the BUFx4 that
+# drove nine pins in a 52 x 44 um box read 85 to 88 ps at TT there, and a
+# net of 13 pins over 54 um, all under 55 ps on this stage's estimate,
+# read 107.7 ps at SS once routed (run signoff-11).
+if {$level eq "lsu_slice"} {
+  set far_buffers [clock_far_sinks 50.0 BUFx4_ASAP7_75t_L 30.0]
+} else {
+  set far_buffers [clock_far_sinks 55.0 BUFx4_ASAP7_75t_L 60.0]
+}
 puts "eco: [llength $far_buffers] clock buffers for far sinks"
 
 # Make collector delay cells faster where setup or slew is short

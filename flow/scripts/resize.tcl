@@ -34,18 +34,19 @@ record_block $block
 puts "resize: [array size master_before] cells and [array size pins_before] signal nets recorded"
 global_route -start_incremental -allow_congestion
 
-# Repair slew, capacitance and setup, but in the slice
-# On the slice of run flow-12 these repairs changed 1,775 cells, the
+# Repair slew and capacitance, and setup except in the slice
+# On the slice of run flow-12 the full repair changed 1,775 cells, the
 # legalizer moved 1,574 more, and of the 7,453 nets to route again two
 # routing passes left 6,000 violations and -0.221 ns, where the ECO stage
-# had left -0.139 ns. Its slack is left to the ECO stage and the final
-# stage's swaps, and only its hold is repaired here. The ECO stage's 80 um
-# wire limit is not repeated: on that slice it found 491 routed nets
-# longer and buffered every one.
+# had left -0.139 ns. The slice's slack is left to the ECO stage and the
+# final stage's swaps. Its slew is repaired here: the hold-only stage of
+# that run left 19 pins over the 320 ps limit (up to 385 ps, run
+# signoff-11), each on a net that the ECO stage's routing had lengthened.
+# The ECO stage's 80 um wire limit is not repeated: on that slice it found
+# 491 routed nets longer and buffered every one.
+repair_design -slew_margin 10 -cap_margin 5
+puts "resize: repair_design done"
 if {$level ne "lsu_slice"} {
-  repair_design -slew_margin 10 -cap_margin 5
-  puts "resize: repair_design done"
-
   # Allow the larger scan flops for setup
   # The changed nets are timed on their incremental global routes, which
   # read faster than routed wires (see the ECO stage), hence the margin.
