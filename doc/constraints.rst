@@ -232,6 +232,9 @@ The flow's own SDC at each level (``LEVEL.sdc``, which sign-off does not read) a
 The bound is safe because the sign-off SDCs cover both of its states: ``func`` holds ``scan_en`` low by case analysis, and ``shift`` times it at the 10 ns shift clock with the tester's budget.
 Its hold checks stay in place, so the flow still repairs hold on the shift paths.
 
+At the top, the flow's own SDC times ``rst_n`` as ``shift`` does, with a budget of 0 at the mean arrival both ways, in place of the ``func`` bound and its false hold path.
+That budget bounds the same paths at one period from the mean arrival, and it lets the flow repair the hold that ``shift`` checks: with the false hold path in the flow's SDC, ``rst_n`` to ``u_reset_tree.u_reset_sync.u_sync.stage1`` read -0.051 ns at SS in ``shift`` (run signoff-12), since no stage had repaired it.
+
 .. list-table::
    :header-rows: 1
 

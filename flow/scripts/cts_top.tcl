@@ -93,6 +93,110 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
+# Move far registers to their nearest leaf
+# The tree builder left u_ahb_slave.data_index[0], at x = 2.3 um in the
+# west region, on the leaf of clkbuf_4_8__f_hclk 244 um away, and the
+# repair buffers and far-sink buffer on that wire clocked it 0.154 ns
+# after the mean of hclk's port registers at SS, against 0.125 ns (run
+# signoff-12). A register more than 100 um from the tree buffer that
+# drives it, through any repair buffers, moves to the leaf of the same
+# clock's tree above any gate whose tree buffer is nearest, where that is
+# nearer; a leaf is a net of the tree's own buffer with two registers or
+# more. Buffers left without a load go.
+proc tree_nets_below {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+# The tree's own buffer above a net, through the repair buffers on its wire
+proc tree_driver {net} {
+  set driver [net_driver $net]
+  while {$driver ne "" && ![string match clkbuf_* [$driver getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+set moved_registers 0
+set removed_buffers 0
+foreach clock_port {clk hclk} {
+  set leaves [list]
+  set far [list]
+  foreach net [tree_nets_below [[$block findBTerm $clock_port] getNet]] {
+    set driver [tree_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > 100 * $dbu} {
+          lappend far [list $iterm $x $y $distance]
+        }
+      }
+    }
+    if {$driver eq [net_driver $net] && $registers > 1} {
+      lappend leaves [list $net $dx $dy]
+    }
+  }
+  foreach entry $far {
+    lassign $entry iterm x y old_distance
+    set old_net [$iterm getNet]
+    set best ""
+    set best_distance ""
+    foreach leaf $leaves {
+      lassign $leaf net dx dy
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$net ne $old_net && ($best eq "" || $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && $best_distance < $old_distance} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_registers
+      puts [format "cts: %s moved from %s to %s, %.1f um from its tree buffer, %.1f um before" [[$iterm getInst] getName] \
+        [$old_net getName] [$best getName] [expr {double($best_distance) / $dbu}] [expr {double($old_distance) / $dbu}]]
+      # Remove the buffers that now drive nothing
+      set net $old_net
+      while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed_buffers
+        set net $next
+      }
+    }
+  }
+}
+puts "cts: $moved_registers registers moved to a nearer leaf, $removed_buffers buffers removed"
+
 # Time the built tree
 # The clocks are propagated here, and the constraints are read only once
 # the tree is complete: OpenSTA cannot replace an input delay that has a
@@ -250,6 +354,36 @@ foreach entry $misses {
     puts "cts: $name misses its targets by [dict map {c v} $miss {format %+.0f $v}] ps"
   }
 }
+
+# Spread the hangs' repeaters over five rows of the strip
+# Each hang's repeaters stand a step apart along the strip's lane, and the
+# hangs leave the tree at nearby taps, so their stops fell together: in run
+# signoff-12, 14 BUFx12 within x = 75 to 82 um on the lane's row drew VSS
+# down by 1.10% at clock_cluster23_repeater1, against 1%. Each hang's
+# repeaters on the lane move by 0, +2.16, -2.16, +4.32 or -4.32 um (eight
+# rows a step) by the hang's place in the sorted names, so that a stop's
+# repeaters share a row with a fifth of the others. A move adds at most
+# 8.64 um of wire to a step of 50 or 100 um.
+set lane_offsets {0.0 2.16 -2.16 4.32 -4.32}
+set hang_names [lsort -dictionary [lmap item [concat $hangs [list $east_hang]] {lindex $item 0}]]
+set spread 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)_repeater[0-9]+$} [$inst getName] -> hang_name]} {
+    continue
+  }
+  set index [lsearch -exact $hang_names $hang_name]
+  lassign [$inst getLocation] x y
+  if {$index < 0 || abs($y - $lane_dbu) > $dbu} {
+    continue
+  }
+  set offset [lindex $lane_offsets [expr {$index % [llength $lane_offsets]}]]
+  if {$offset != 0.0} {
+    $inst setLocation $x [expr {$y + round($offset * $dbu)}]
+    incr spread
+  }
+}
+detailed_placement
+puts "cts: $spread of the hangs' repeaters moved off the strip's lane"
 
 # Legalize the tree buffers
 check_placement

@@ -84,14 +84,15 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[11]}]
 set_max_delay 10000 -from [get_ports scan_en]
 
 # Core reset
-# rst_n is asynchronous, so it gets a bound instead of a budget: one clk period to the synchronizer
-# and to the first distribution stage, which its assertion reaches through the synchronizer's gate.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1111
-# An asynchronous input has no hold relation to clk.
-set_false_path -hold -from [get_ports rst_n]
-# col_ready and cmt_ready are gated by rst_n without a register, so that they fall with it; with
-# the output budget subtracted, each reaches its neighbour within one clk period of rst_n.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {col_ready cmt_ready}] 1111
+# In func mode rst_n is asynchronous, and the func-mode SDC bounds it at one clk period to the
+# synchronizer, to the first distribution stage and to col_ready and cmt_ready, which it gates
+# without a register. In shift mode the synchronizer is bypassed and the tester drives rst_n on clk,
+# with a hold budget of 0 at the mean arrival. A budget of 0 both ways gives the flow that bound,
+# counted from the mean arrival, and shift mode's hold: with its hold path false here, rst_n to
+# u_reset_tree.u_reset_sync.u_sync.stage1 read -0.051 ns at SS in shift mode (run signoff-12), where
+# no stage had repaired it.
+set_input_delay {*}$core -max 0 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # Crossing registers, fabric to core
 set fabric_launch [get_cells {u_config_cross.request* u_config_cross.hold* u_count_cross.acknowledge*}]
