@@ -160,3 +160,11 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 159,flow-12,lsu_slice,resize stage with full repair (stopped in its third routing pass),-0.221,-18.006,0.002,,6000,,
 160,flow-12,lsu_slice,ECO and hold-only resize stages and final,-0.086,-5.387,0.004,358,0,41781,
 161,flow-12,tarland_lsu,placement (partition grid halo 0.1 um),-0.012,-0.180,-0.011,0,,16877,2868.2
+162,flow-13,lsu_slice,placement with channel repeaters (stopped in detailed routing),-0.001,-0.001,-0.005,860,,36325,5547.4
+163,flow-13,lsu_slice,global route with channel repeaters (stopped in detailed routing),-0.447,-17.147,-0.081,1138,,,
+164,flow-13,lsu_slice,placement (a gate per share of the serializer's lanes),0.008,0.000,-0.005,84,,35884,5545.0
+165,flow-13,lsu_slice,global route after the tree,-0.156,-8.594,-0.055,212,,,
+166,flow-13,lsu_slice,ECO and resize stages and final (straightened feedthroughs),-0.143,-12.036,0.000,265,0,42014,
+167,flow-12,tarland_lsu,ECO and resize stages and final (routed partition views),0.013,0.000,0.005,333,0,19247,
+168,flow-13,tarland_lsu,placement,0.009,0.000,0.000,0,,16859,2866.8
+169,flow-13,tarland_lsu,ECO and resize stages and final (far registers on nearer leaves; rst_n hold timed),-0.145,-0.172,0.002,0,0,18939,

@@ -7,37 +7,36 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 
 ![tarland_lsu after routing](doc/images/tarland_lsu_routed.png)
 
-*The routed top (run flow-11, built on the partitions' early views, its GDS merged with their final GDS), signal metals M2 to M5: the four slices and the front end in the middle, each with its SRAMs and logic. Pictures of each routed partition are in doc/images (`lsu_slice_routed.png` and `lsu_frontend_routed.png`, run flow-12), drawn by `make -f flow/flow.mk LEVEL-routed-image` (for the top with `UNCONSTRAINED_ENDPOINTS_tarland_lsu=report`, as `make flow` sets it; the top's picture is flow-11's, drawn by the same script on a GDS streamed by hand, and the top is being rebuilt, see below).*
+*The routed top (run flow-13, on the partitions' routed views, its GDS merged with their final GDS), signal metals M2 to M5: the four slices and the front end in the middle, each with its SRAMs and logic. Pictures of each routed partition are in doc/images (`lsu_slice_routed.png`, run flow-13, and `lsu_frontend_routed.png`, run flow-12), drawn by `make -f flow/flow.mk LEVEL-routed-image` (for the top with `UNCONSTRAINED_ENDPOINTS_tarland_lsu=report`, as `make flow` sets it).*
 
 ## Status
 
-The design is **not signed off**. `lsu_frontend` passes sign-off at this commit (run signoff-11, SIGNOFF PASS, 27 checks); `lsu_slice` and `tarland_lsu` do not.
+The design is **not signed off**. `lsu_frontend` passes sign-off at this commit (run signoff-13, SIGNOFF PASS, 28 checks, its figures as recorded); `lsu_slice` and `tarland_lsu` do not.
 The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures stand in the table below where no later run measured them.
-The partitions' figures below come from runs flow-12 and signoff-11 (runs/flow-12.rst, runs/signoff-11.rst): the front end's and the slice's ECO, resize, final and view stages ran with the scripts of this run, and their earlier stages are flow-11's, with keys moved by hand where the changes did not reach them (runs/flow-12.rst names each); their databases carry the keys of commit `d259218`, and `make` finds nothing to do for either partition at this commit. The front end's sign-off ran at commit `cfefa57` and the slice's at `d259218`, on those same databases.
-The top's sign-off figures are still those of runs flow-11 and signoff-10, on a top built on the partitions' early views; run flow-12 rebuilt it with this run's scripts through its ECO stage, on the partitions' routed views from its tree on, and its resize and final stages had not finished when this commit was made.
+The slice's and the top's figures below come from run flow-13 and its sign-off runs signoff-13 (slice) and signoff-14 (top, with `--only`; runs/flow-13.rst, runs/signoff-13.rst, runs/signoff-14.rst). Both were built from synthesis with the scripts of commits `b468a26` (slice) and `31a46e9` (top), which differ from this commit's only in run records and documents; `make` finds nothing to do for any level at this commit. The front end's databases are flow-12's, whose stage keys were moved by hand where this run's script changes do not reach it (runs/flow-13.rst names each move), and it signed off again on them.
 
-- **Front end**: signed off. The far clock sink now hangs on its leaf's input, so the port registers spread 26.2 ps against 55.6 (62.6 in signoff-10); the load-side delay cell's paths get input hold cells, and hold at FF reads +0.0035 ns (-0.0035); the new resize stage repaired `col_valid`'s -0.059 ns on the extracted wires. Setup +0.0080 ns, output setup +0.0049 ns, clock slew 42.8 ps, IR 0.30% (an estimate); its floorplan, target and scan shift checks pass.
-- **Slice**: hold is repaired on the routed wires (+0.004 ns in the flow, -0.018 in flow-11), and its routing ends clean. Its final database reads -0.086 ns (flow-11: -0.066 ns), TNS -5.4 ns, 19 slew misses in the flow (34), on the same last-group test's `pop` into the FIFO's pointers. A full slew and setup repair on the routed slice was tried and made it worse (-0.221 ns and 6,000 routing violations after two passes), so the slice's resize stage repairs hold only.
-- **Top**: its grid now keeps the via stacks of the rails beside the partitions, whose loss on the strip's top VSS rail caused signoff-10's 11.16% (recomputed at 1.51% with the stacks added, an estimate); its tree estimates clock wires at twice M5's resistance and hangs the east clusters on one trunk, which on flow-11's placement put every clk port register within the skew limit on the tree stage's own estimate. Rebuilt through its ECO stage in flow-12, it reads +0.001 ns and -0.016 ns of hold at FF in the flow with 0 routing violations; its final database and sign-off are still to come.
+- **Front end**: signed off (run signoff-13, as in signoff-11): setup +0.0049 ns on its outputs, hold +0.0035 ns at FF, port-register skew 26.2 ps, clock slew 42.8 ps, IR 0.30% (an estimate).
+- **Slice**: the serializer's eight copies of `fresh`, which synthesis had merged into one register of 256 loads, now sit behind a clock gate per share and stay eight (equivalence proven against the frozen serializer). Its placement meets the placed-slack gate (+0.008 ns), and clock slew (45.5 ps), slew and capacitance, hold, IR, drc and lvs pass in sign-off. Its final database reads -0.143 ns (flow-12: -0.086 ns): the tree of this run put the FIFO entry gates' branches 100 to 150 ps before the mean, so the gates' enables from `bc_in_valid` miss by 0.133 ns, the entry words spread 0.101 ns against the 0.056 ns port-register limit, and hold repair's delay cells on 48 bc_in ports lie on their feedthroughs (-0.135 ns).
+- **Top**: rebuilt on the flow-13 partitions, with no global-route overflow at any stage and 0 routing violations. Its own items of signoff-12 are mended: hold passes in func and shift at every corner (`rst_n`'s shift-mode hold is now repaired by the flow), and the clk and hclk port registers spread 0.048 and 0.018 ns (0.154 ns on hclk before). Still open: setup -0.145 ns on a path through the slice's views into slice 3's `bc_in_valid`, one slew pin (0.339 ns), and IR drop 1.11% on VSS and 1.03% on VDD at the root's delay buffers at the west edge.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | `lsu_frontend` +0.0080 ns in sign-off (signed off); `lsu_slice` -0.086 ns in the flow (open); top -0.012 ns in a partial sign-off of flow-11 on the partitions' final views (open) | flow-12; signoff-11; signoff-10 |
-| Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` -0.074 ns (open, flow-11 as flow-10, restructured serializer; -0.001 ns with the frozen one in flow-8), `lsu_frontend` +0.002 ns (flow-8's placement, kept); `tarland_lsu` -0.012 ns | flow-11; flow-8 |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | `lsu_frontend` +0.0035 ns at FF in sign-off; `lsu_slice` +0.004 ns in the flow; top -0.038 ns at FF in a partial sign-off of flow-11 (open) | flow-12; signoff-11; signoff-10 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | `lsu_frontend` +0.0049 ns in sign-off (signed off); `lsu_slice` -0.135 ns in sign-off (open); top -0.145 ns in a partial sign-off, through the slice's views (open) | signoff-13; signoff-14 |
+| Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_slice` +0.008 ns, `tarland_lsu` +0.009 ns (flow-13); `lsu_frontend` +0.002 ns (flow-8's placement, kept) | flow-13; flow-8 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | `lsu_frontend` +0.0035 ns at FF; `lsu_slice` +0.0003 ns at SS; top +0.0025 ns at FF in func and shift, in sign-off (a partial one at the top) | signoff-13; signoff-14 |
 | Instructions per cycle, conflict-free | >= 1.0 | 1.000 | bench `test=workload` |
 | Bank requests per cycle, conflict-free | >= 32 | 32.0 | bench `test=workload` |
 | Acceptance to first bank request | <= 8 cycles | 7 | bench `test=workload`, sign-off goal |
-| Cells | about 126,000 placed; corrected to the synthesized counts | synthesized: 29,770 per slice (restructured serializer; 28,347 frozen), 38,275 front end, 11,494 top; after the ECO and resize stages 41,781 per slice and 38,554 front end, and 19,526 top in flow-11 (open: the flow adds repair and hold cells) | flow-12; flow-11 |
-| SLVT share | <= 35% | slice 2,159 of 41,821 (5.2%), front end 410 of 38,554 (1.1%), target check; top 223 of 19,526 | flow-12; flow-11 |
-| Starting utilization | slice 41%, front end 48% | 40.9%, 47.8%; revision B 52.8% and 55.6% (floorplan check on the revision B floorplans of `fad573d`, with the frozen serializer's narrower slice; not rebuilt) | flow-11 floorplans; `fad573d` |
-| Outline | about 8:1 | 916.002 x 108.840 um, 8.42:1 (the restructured serializer's slice is 180.360 um wide) | flow-11 floorplan (top) |
-| Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | top 99,698, slice 17,012, front end 10,044 um2 | flow-11 floorplan; signoff-10 |
-| Global route overflow | none | `lsu_frontend` 0 at its global-route stage and in the ECO stage's; `lsu_slice` 299 after the tree and 358 in the ECO stage's (open); top 378 and 166 in flow-11 (open) | flow-12; flow-11 |
-| Detailed routing violations | none | 0 at both partitions after the resize stage (flow-12) and at the top after its ECO stage (flow-11); sign-off's routing check passes at the front end (signoff-11) | flow-12; signoff-11 |
-| Static IR drop | <= 2% (partitions), 1% (top) | `lsu_slice` 0.41% VDD, 0.40% VSS; `lsu_frontend` 0.30% and 0.30%; top 11.16% on VSS and 1.30% on VDD in flow-11 (open; its grid is mended in flow-12, not yet signed off) (estimates, typical-only SRAM model) | signoff-11; signoff-10 |
+| Cells | about 126,000 placed; corrected to the synthesized counts | synthesized: 29,512 per slice (a gate per share of the serializer's lanes; 28,347 frozen), 38,275 front end, 11,494 top; after the ECO and resize stages 42,014 per slice (flow-13), 38,554 front end (flow-12) and 18,939 top (flow-13) (open: the flow adds repair and hold cells) | flow-13; flow-12 |
+| SLVT share | <= 35% | slice 2,734 of 42,054 (6.5%), front end 410 of 38,554 (1.1%), target check; top 182 of 18,939 | flow-13; flow-12 |
+| Starting utilization | slice 41%, front end 48% | 41.0% (flow-13), 47.8% (flow-11); revision B 52.8% and 55.6% (floorplan check on the revision B floorplans of `fad573d`, with the frozen serializer's narrower slice; not rebuilt) | flow-13 and flow-11 floorplans; `fad573d` |
+| Outline | about 8:1 | 914.274 x 108.840 um, 8.40:1 (the slice is 179.928 um wide) | flow-13 floorplan (top) |
+| Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | top 99,510, slice 16,971, front end 10,044 um2 | signoff-14; signoff-13 |
+| Global route overflow | none | `lsu_frontend` 0 at its global-route stage and in the ECO stage's; top 0 after the tree and in the ECO stage's; `lsu_slice` 212 after the tree and 265 in the ECO stage's (open) | flow-13; flow-12 |
+| Detailed routing violations | none | 0 at every level after the resize stage; sign-off's routing check passes at every level | flow-13; signoff-13; signoff-14 |
+| Static IR drop | <= 2% (partitions), 1% (top) | `lsu_slice` 0.41% VDD, 0.40% VSS; `lsu_frontend` 0.30% and 0.30%; top 1.11% on VSS and 1.03% on VDD at the root's delay buffers (open) (estimates, typical-only SRAM model) | signoff-13; signoff-14 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
-| Full scan | every flop | every chain of the slice and the front end shifts through in simulation on their final netlists of flow-12 (`scan_shift.sh`, 2 chains each); the top's on the netlists of flow-2 | flow-12; signoff-1 |
+| Full scan | every flop | every chain shifts through in simulation on the final netlists (`scan_shift.sh`): the slice's 2 chains and the top's 12 (flow-13), the front end's 2 (flow-12) | flow-13; flow-12 |
 | No control output unknown after reset | none | none (four-state reset check) | CI trial on `cc69455` |
 
 The cell target is corrected to the synthesized counts: with `PENDING_ENTRIES` = 4, at the top of its range, the synthesized levels hold about 155,000 cells, and the requirements' 126,000 was planned for fewer entries.
@@ -55,17 +54,18 @@ Closed:
 - Flow stages for every step to GDS and views at every level, with an ECO stage on the routed block (repair on extracted wires, legalization of the changes with the clock tree's cells locked, a new global route and detailed routing of every signal net in fresh sessions, the clock nets keeping their wires); `make signoff` ran to its end once (signoff-1).
 - The keep-out around the SRAMs holds from global placement on (CI floorplan check).
 - The die-area goals at every level.
-- Clean routing at all three levels (0 violations after the ECO stage, and sign-off's routing check passes at each, run signoff-10), and the front end's global route without overflow at every stage (run flow-11).
-- The slice's and the front end's lvs, drc, routing and static IR drop, and the slice's hold, in sign-off (run signoff-11), and the top's lvs, run alone on its flow-11 GDS, which sign-off 1.6d ran out of memory on in signoff-1 and now passes at a 10.2 GB peak (run signoff-10; IR figures are estimates).
-- The front end's sign-off (run signoff-11, SIGNOFF PASS, 27 checks, figures recorded in runs/signoff.csv), with its own floorplan, target and scan shift checks passing on its flow-12 final database.
+- Clean routing at all three levels (0 violations after the resize stage, and sign-off's routing check passes at each, runs signoff-13 and signoff-14), and global routes without overflow at every stage of the front end (run flow-11) and of the top (run flow-13).
+- The slice's and the front end's lvs, drc, routing and static IR drop, and the slice's hold, clock slew, slew and capacitance, in sign-off (run signoff-13); the top's lvs, run alone on its flow-11 GDS at a 10.2 GB peak (run signoff-10), and its drc, run alone on its flow-12 GDS (run signoff-12, 3 h 4 min on one thread); the top's hold in both modes, port-register skew on clk and hclk and clock slew, in a partial sign-off of flow-13's top (run signoff-14; IR figures are estimates).
+- The front end's sign-off (run signoff-11, SIGNOFF PASS, 27 checks, figures recorded in runs/signoff.csv; again at this commit's inputs in run signoff-13, 28 checks), with its own floorplan, target and scan shift checks passing on its flow-12 final database.
+- The placed-slack gate at the slice (+0.008 ns) and the top (+0.009 ns), run flow-13.
 - Revision B's sign-off configurations, its pin displacement report (`make pin-displacement-test` passes on the base and fails on seven bad copies), and the hand-off's pin table and DEF for both revisions.
 
 Open (each with its figure in signoff/pending or runs/):
-- The slice's timing: -0.086 ns in sign-off (run signoff-11; -0.066 in signoff-10), on the last-group test's `pop` from `u_serializer.fresh` through the select tree, the compare and the 256-lane last-group test to the FIFO's pointers; three restructurings of the loop are in runs/serializer-1.rst, and none closes it. Its placement misses the placed-slack gate (-0.074 ns against -0.055).
-- The slice's other open sign-off items (run signoff-11): output setup -0.086 ns on the feedthroughs (93 endpoints), clock slew 101.1 ps at 6 pins, port-register skew 59.4 ps against 55.6 (the `loaded_lanes` registers early), and 19 slew pins up to 0.385 ns on nets that the ECO stage's routing passes routed longer than its repair's estimates; its figures are not recorded.
-- The slice's congestion: 299 overflow after the tree (run flow-11) and 358 in the ECO stage's global route (run flow-12); its routing ends clean nonetheless.
-- The top: its flow-11 database, built on the partitions' early views, read in a partial sign-off on their routed views (run signoff-10) -0.012 ns, hold -0.038 ns at FF into the completion relays, port-register skew 0.166 ns against 0.056, clock slew 341 ps at 47 pins, 9 slew pins, IR drop 11.16% on VSS in the strip against 1% and 1.30% on VDD, and a global-route overflow of 378. Run flow-12 mends the causes found in those reports: the grid's lost via stacks beside the partitions (VSS), the tree's clock-wire estimate and the east clusters' separate chains (port skew), one far-sink buffer for pins 230 um apart (clock slew), and the early views' clock to output (hold); it rebuilt the top with those scripts through its ECO stage (0 routing violations, +0.001 ns and -0.016 ns of hold at FF in the flow, 8 slew misses), and its resize and final stages had not finished when this commit was made. The VDD drop sits at a cluster of clock repeaters in the strip (0.64 mW in 16 x 5 um), which the shared east trunk should thin out; that is not yet measured. Its drc has not been run on any recent GDS.
-- Revision B has run only through the power grid (run revb-grid-2), the top on stand-in views of the partitions; no top pin is displaced against the base, and the partitions start at 52.8% (slice) and 55.5% (front end) against the requirements' estimates of 48% and 53%. With the slice of run slice-place-5 its legalization leaves 18 cells without a site (`DPL-0036`). The floorplan check holds each revision B partition to the base's width and reports its utilization (52.8% and 55.6%). These figures are of the frozen serializer's 175.608 um slice; the base slice is now 180.360 um wide, and revision B was not built again.
+- The slice's timing: -0.133 ns in sign-off on the FIFO entry gates' enables from `bc_in_valid`, and -0.135 ns on the broadcast feedthroughs (110 of 984 outputs), run signoff-13. In run flow-13 the serializer's `fresh` copies stopped being one register, and its loop left the worst paths; the tree of that run, though, put the FIFO entry gates' branches 100 to 150 ps before the mean. Three causes are read from the final slice and not yet mended: the hang of those gates on the routed clock wires (a suspected cause, not measured: the slice's tree stage estimates clock wires at M5's resistance, where the top's estimate needed twice that to match its routed tree), hold repair's delay cells on 48 bc_in ports' nets ahead of the feedthroughs (83 ps each), and the feedthroughs' weak port buffers (a BUFx2 drives the first 52 um of `bc_in_lane_row[152]` at 183 ps). Repeaters in the channels between the SRAMs were tried for the feedthroughs and overflowed the global route (1,138), runs/flow-13.rst.
+- The slice's port-register skew, 0.101 ns at SS against 0.0556 (the FIFO entry words behind their gates, 47 of 2,976), run signoff-13; its figures are not recorded.
+- The slice's congestion: 212 overflow after the tree and 265 in the ECO stage's global route (run flow-13); its routing ends clean nonetheless.
+- The top: setup -0.145 ns on a path into slice 3's `bc_in_valid` that the slice's views carry (the slice's own path), one slew pin (`lrq_lanes[9]/D`, 0.339 ns), and static IR drop 1.11% on VSS and 1.03% on VDD at the west edge, where the root's 24 delay buffers stand at the clock pin with the first repeaters of the hangs (run signoff-14); its sign-off has run only with `--only` and drc alone since signoff-1, and `levels` fails while the slice does.
+- Revision B has run only through the power grid (run revb-grid-2), the top on stand-in views of the partitions; no top pin is displaced against the base, and the partitions start at 52.8% (slice) and 55.5% (front end) against the requirements' estimates of 48% and 53%. With the slice of run slice-place-5 its legalization leaves 18 cells without a site (`DPL-0036`). The floorplan check holds each revision B partition to the base's width and reports its utilization (52.8% and 55.6%). These figures are of the frozen serializer's 175.608 um slice; the base slice is now 179.928 um wide, and revision B was not built again.
 
 ## Running it
 
