@@ -103,21 +103,6 @@ detailed_placement
 # clock's tree above any gate whose tree buffer is nearest, where that is
 # nearer; a leaf is a net of the tree's own buffer with two registers or
 # more. Buffers left without a load go.
-proc tree_nets_below {net} {
-  set nets [list $net]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
-        }
-      }
-    }
-  }
-  return $nets
-}
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -139,7 +124,8 @@ set removed_buffers 0
 foreach clock_port {clk hclk} {
   set leaves [list]
   set far [list]
-  foreach net [tree_nets_below [[$block findBTerm $clock_port] getNet]] {
+  foreach tree_net [lindex [walk_tree $clock_port] 0] {
+    set net [lindex $tree_net 0]
     set driver [tree_driver $net]
     if {$driver eq ""} {
       continue
