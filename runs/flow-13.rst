@@ -128,3 +128,5 @@ The front end's keys were moved by hand (the moves are logged beside the build):
 - ECO, resize, final, views and GDS, for ``eco.tcl`` (the straightening and the far-sink change run only in the slice) and ``resize.tcl`` (the front end runs the same ``repair_design`` and setup repair in the same order as before).
 
 The front end's databases are therefore flow-12's, and its sign-off at this commit (run signoff-13) passes on them.
+
+After the run, ``cts_top.tcl``'s own walk of the clock tree was replaced by ``walk_tree`` in ``clock_hang.tcl``, which lists the same ungated buffer nets in the same order. The tree stage's far-register step, run on this run's top placement with the new script, moved the same five registers to the same leaves in the same order, and removed the same three buffers, as the flow's tree stage had; the top's keys from its tree stage on were moved by hand to the new script's.

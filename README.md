@@ -13,7 +13,7 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 
 The design is **not signed off**. `lsu_frontend` passes sign-off at this commit (run signoff-13, SIGNOFF PASS, 28 checks, its figures as recorded); `lsu_slice` and `tarland_lsu` do not.
 The last full sign-off of every level is run signoff-1 (runs/signoff-1.rst), on commit `614d248` with the routed databases of run flow-2; its figures stand in the table below where no later run measured them.
-The slice's and the top's figures below come from run flow-13 and its sign-off runs signoff-13 (slice) and signoff-14 (top, with `--only`; runs/flow-13.rst, runs/signoff-13.rst, runs/signoff-14.rst). Both were built from synthesis with the scripts of commits `b468a26` (slice) and `31a46e9` (top), which differ from this commit's only in run records and documents; `make` finds nothing to do for any level at this commit. The front end's databases are flow-12's, whose stage keys were moved by hand where this run's script changes do not reach it (runs/flow-13.rst names each move), and it signed off again on them.
+The slice's and the top's figures below come from run flow-13 and its sign-off runs signoff-13 (slice) and signoff-14 (top, with `--only`; runs/flow-13.rst, runs/signoff-13.rst, runs/signoff-14.rst). Both were built from synthesis with the scripts of commits `b468a26` (slice) and `31a46e9` (top), which differ from this commit's only in run records, documents and the top tree stage's walk of the clock tree, now the shared `walk_tree`, which gives the same result (runs/flow-13.rst); `make` finds nothing to do for any level at this commit. The front end's databases are flow-12's (built with the scripts of commit `d259218`), whose stage keys were moved by hand where this run's script changes do not reach it (runs/flow-13.rst names each move), and it signed off again on them in run signoff-13, on the working tree of commit `31a46e9`, as did the slice; the top's run signoff-14 used the same working tree.
 
 - **Front end**: signed off (run signoff-13, as in signoff-11): setup +0.0049 ns on its outputs, hold +0.0035 ns at FF, port-register skew 26.2 ps, clock slew 42.8 ps, IR 0.30% (an estimate).
 - **Slice**: the serializer's eight copies of `fresh`, which synthesis had merged into one register of 256 loads, now sit behind a clock gate per share and stay eight (equivalence proven against the frozen serializer). Its placement meets the placed-slack gate (+0.008 ns), and clock slew (45.5 ps), slew and capacitance, hold, IR, drc and lvs pass in sign-off. Its final database reads -0.143 ns (flow-12: -0.086 ns): the tree of this run put the FIFO entry gates' branches 100 to 150 ps before the mean, so the gates' enables from `bc_in_valid` miss by 0.133 ns, the entry words spread 0.101 ns against the 0.056 ns port-register limit, and hold repair's delay cells on 48 bc_in ports lie on their feedthroughs (-0.135 ns).
@@ -33,7 +33,7 @@ The slice's and the top's figures below come from run flow-13 and its sign-off r
 | Outline | about 8:1 | 914.274 x 108.840 um, 8.40:1 (the slice is 179.928 um wide) | flow-13 floorplan (top) |
 | Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | top 99,510, slice 16,971, front end 10,044 um2 | signoff-14; signoff-13 |
 | Global route overflow | none | `lsu_frontend` 0 at its global-route stage and in the ECO stage's; top 0 after the tree and in the ECO stage's; `lsu_slice` 212 after the tree and 265 in the ECO stage's (open) | flow-13; flow-12 |
-| Detailed routing violations | none | 0 at every level after the resize stage; sign-off's routing check passes at every level | flow-13; signoff-13; signoff-14 |
+| Detailed routing violations | none | 0 at every level after the resize stage (the front end in flow-12); sign-off's routing check passes at every level | flow-13; flow-12; signoff-13; signoff-14 |
 | Static IR drop | <= 2% (partitions), 1% (top) | `lsu_slice` 0.41% VDD, 0.40% VSS; `lsu_frontend` 0.30% and 0.30%; top 1.11% on VSS and 1.03% on VDD at the root's delay buffers (open) (estimates, typical-only SRAM model) | signoff-13; signoff-14 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
 | Full scan | every flop | every chain shifts through in simulation on the final netlists (`scan_shift.sh`): the slice's 2 chains and the top's 12 (flow-13), the front end's 2 (flow-12) | flow-13; flow-12 |
