@@ -219,6 +219,9 @@ Equivalence proofs of reworked modules
 --------------------------------------
 
 Six units were rebuilt after the RTL freeze: four to take a same-cycle decision out of their clock-gate enables, one to give each SRAM pair a row-set builder of its own, and the serializer, whose loop was restructured (runs/serializer-1.rst, from the loop's miss in run signoff-8). Each is proved equal at its ports to its frozen version.
+The FIFO was reworked a second time, after run signoff-13, where its slots' gate enables, ``bc_valid & write_slot[slot]``, missed setup by 0.133 ns at SS from the ``bc_in_valid`` port: the slot at the write pointer now loads the broadcast bus in every cycle unless the FIFO is full, so its gate's enable comes from registers alone, and a valid broadcast keeps what it wrote by moving the pointer on.
+A slot at the write pointer holds no instruction unless the FIFO is full, and the credits never send to a full FIFO (*Partition interfaces*, section Credits), so the miter assumes that no broadcast arrives at a full FIFO; its earlier form also let a broadcast arrive at a full FIFO that popped in the same cycle, which the reworked FIFO would not take.
+A copy whose slot gates leave out the full test (``write_slot[slot]`` alone) fails the proof (induction UNKNOWN, run in this rework).
 ``formal/equiv.sh UNIT`` reads the frozen module from commit ``0803a57`` with ``git show`` at run time and renames it. For five units it runs a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low; the serializer is proved by Yosys's equivalence passes instead (below).
 
 .. list-table::
@@ -231,7 +234,7 @@ Six units were rebuilt after the RTL freeze: four to take a same-cycle decision 
    * - ``formal/equiv.sh slice_fifo``
      - ``lsu_slice_fifo``
      - ``head_valid``, ``credit`` and ``next_lanes`` in every cycle, the head fields while ``head_valid`` is high, and the eight copies of the head pointer equal to it
-     - about 9.5 minutes
+     - about 6 minutes
    * - ``formal/equiv.sh frontend_skid``
      - ``lsu_frontend_skid``
      - every output, the head data from the first head after each reset

@@ -44,6 +44,9 @@ module lsu_slice_fifo (
 
   reg [2:0] count;
 
+  // The count is 4 at most, so its top bit alone says that the FIFO is full
+  wire      full = count[2];
+
   // Split the lanes by bank of this slice
   reg [255:0] bc_bank_lanes;
   integer bank;
@@ -62,6 +65,11 @@ module lsu_slice_fifo (
   // Slot pointers, one-hot
   // An instruction stays in the slot that it was written to, so that no slot's clock gate waits for the
   // serializer's pop. The serializer holds the head's lanes itself, so three lane slots cover the entries behind it.
+  // The slot at the write pointer is free unless the FIFO is full, and it loads the broadcast bus in every
+  // cycle until a valid broadcast moves the pointer on: its clock gate's enable comes from registers alone,
+  // where with the broadcast's valid in it the enable missed setup by 0.133 ns at SS (bc_in_valid to
+  // u_fifo.g_entry[0].u_gate.u_icg_copy1/ENA, run signoff-13). The credits never send to a full FIFO
+  // (Partition interfaces, section Credits), so no broadcast is lost by the full slot's closed gate.
   reg [DEPTH-1:0]      write_slot;
   reg [DEPTH-1:0]      head_slot;
   reg [DEPTH*HEAD_COPIES-1:DEPTH] head_copy;
@@ -79,7 +87,7 @@ module lsu_slice_fifo (
 
       lsu_clock_gate u_gate (
         .clk(clk),
-        .enable(bc_valid & write_slot[slot]),
+        .enable(write_slot[slot] & ~full),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -97,7 +105,7 @@ module lsu_slice_fifo (
 
       lsu_clock_gate u_gate (
         .clk(clk),
-        .enable(bc_valid & lane_write_slot[slot]),
+        .enable(lane_write_slot[slot] & ~full),
         .test_enable(scan_en),
         .gated_clk(lane_clk)
       );
