@@ -500,7 +500,12 @@ proc pick_net {tree_nets px py target k buffer_delay reach} {
 # less the buffer and its wire, first taken as 0.3 ps per um. Each choice
 # is then corrected from the arrival it gives, for up to six rounds, until
 # the pin arrives within the tolerance of its target. Arrivals are those
-# of the clock's later edge at the pin, the same for every pin.
+# of the clock's later edge at the pin, the same for every pin. A pin
+# ends on the tree net that gave the arrival nearest its target of those
+# measured: in run flow-13 the slice's u_fifo.g_entry[1].u_gate.u_icg_copy3
+# met its target within 8 to 15 ps on four leaf nets, was moved in the
+# sixth round to the root net 55 um away on an estimate, unmeasured, and
+# arrived 111 ps early, with its 47 registers 100 ps before the mean.
 proc hang_on_tree {items tree_nets buffer_master buffer_delay tolerance reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -527,7 +532,8 @@ proc hang_on_tree {items tree_nets buffer_master buffer_delay tolerance reach} {
   }
   detailed_placement
 
-  for {set round 1} {$round <= 6} {incr round} {
+  set best [dict create]
+  for {set round 1} {$round <= 7} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set changed 0
@@ -536,8 +542,24 @@ proc hang_on_tree {items tree_nets buffer_master buffer_delay tolerance reach} {
       lassign $entry inst pin buffer target px py driver_pin distance
       set arrival [late_arrival "[$inst getName]/$pin"]
       set miss [expr {$arrival - $target}]
+      set tree_net [[$buffer findITerm A] getNet]
+      set name [$inst getName]
+      if {![dict exists $best $name] || abs($miss) < abs([lindex [dict get $best $name] 0])} {
+        dict set best $name [list $miss $tree_net $driver_pin $distance]
+      }
       puts [format "cts: round %d, %s arrives at %.0f ps, %+.0f ps from its target" $round [$inst getName] $arrival $miss]
-      if {abs($miss) > $tolerance} {
+      if {$round == 7} {
+        # Measured only: go back to the best net
+        lassign [dict get $best $name] best_miss best_net best_driver best_distance
+        if {[$best_net getName] ne [$tree_net getName]} {
+          set input [$buffer findITerm A]
+          $input disconnect
+          $input connect $best_net
+          set driver_pin $best_driver
+          set distance $best_distance
+          puts [format "cts: %s back on %s, measured %+.0f ps from its target" $name [$best_net getName] $best_miss]
+        }
+      } elseif {abs($miss) > $tolerance} {
         set k [expr {$distance > 1.0 ? max(0.05, ($arrival - [late_arrival $driver_pin] - $buffer_delay) / $distance) : 0.3}]
         lassign [pick_net $tree_nets $px $py $target $k $buffer_delay $reach] tree_net new_driver new_distance estimate
         set input [$buffer findITerm A]
@@ -554,8 +576,10 @@ proc hang_on_tree {items tree_nets buffer_master buffer_delay tolerance reach} {
       lappend next [list $inst $pin $buffer $target $px $py $driver_pin $distance]
     }
     set hung $next
-    if {!$changed} {
-      break
+    # With nothing moved, every pin was measured where it is: go on to
+    # the last round, which only puts pins back on their best nets
+    if {!$changed && $round < 6} {
+      set round 6
     }
   }
   return $hung
@@ -866,4 +890,80 @@ proc balance_gates {port buffer_master buffer_delay tolerance reach} {
     return [list]
   }
   return [hang_on_tree $items $tree_nets $buffer_master $buffer_delay $tolerance $reach]
+}
+
+# The broadcast feedthroughs of the slice
+# A feedthrough is a chain of buffers from a bc_in port to its bc_out
+# port (place.tcl gives the slice's own loads a tap buffer of their own
+# on it). Returns each chain as {bc_out port, its pin's y, the chain's
+# buffers from the bc_in port's buffer to the bc_out port's}.
+proc feedthrough_chains {block} {
+  set chains [list]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match bc_out_* $name]} {
+      continue
+    }
+    set cells [list]
+    set net [$bterm getNet]
+    set reached 0
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend cells $driver
+      set net [[$driver findITerm A] getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        set reached 1
+        break
+      }
+    }
+    if {$reached} {
+      lassign [$bterm getFirstPinLocation] found pin_x pin_y
+      lappend chains [list $name $pin_y [lreverse $cells]]
+    }
+  }
+  return $chains
+}
+
+# The nets of the broadcast feedthroughs, from each bc_in port to its
+# bc_out port
+proc feedthrough_nets {block} {
+  set nets [list]
+  foreach chain [feedthrough_chains $block] {
+    set cells [lindex $chain 2]
+    foreach cell $cells {
+      lappend nets [[$cell findITerm A] getNet]
+    }
+    lappend nets [[[lindex $cells end] findITerm Y] getNet]
+  }
+  return $nets
+}
+
+# Repair hold, with the feedthroughs' nets untouched
+# Hold repair buffers a path at its first driver whose loads miss, and on
+# an input path that is the port: in run flow-13 it put an HB4xp67 (83
+# ps at SS) on 102 of the slice's bc_in ports' nets, ahead of both the
+# slice's own loads and the feedthrough, and bc_in_lane_row[29] to its
+# bc_out port missed setup by 0.135 ns in run signoff-13 behind one,
+# while the loads that needed hold read 33 to 60 ps of slack at FF past
+# it. With the feedthroughs' nets kept, the delay goes behind the tap
+# buffers or the logic, on the slice's own loads. The arguments are
+# repair_timing's. Returns the number of nets kept.
+proc repair_hold_sparing_feedthroughs {args} {
+  set nets [feedthrough_nets [ord::get_db_block]]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing -hold {*}$args
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  return [llength $nets]
 }

@@ -124,10 +124,13 @@ set swapped [collector_delay_cells 100.0]
 puts "cts: [lindex $swapped 0] of [lindex $swapped 1] collector input buffers made delay cells"
 # In the slice, hold repair may not spend setup: in run flow-8 it put an
 # 80 ps delay cell on bc_in_valid ahead of the FIFO's gates, which then
-# missed setup by 167 ps. What it leaves is repaired after routing.
+# missed setup by 167 ps. What it leaves is repaired after routing. Nor
+# may it delay the broadcast feedthroughs (see
+# repair_hold_sparing_feedthroughs in clock_hang.tcl).
 unset_dont_use $hold_delay_cells
 if {$level eq "lsu_slice"} {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+  set kept [repair_hold_sparing_feedthroughs -hold_margin 5 -max_buffer_percent 40]
+  puts "cts: hold repaired with the $kept nets of the broadcast feedthroughs kept"
 } else {
   repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40
 }

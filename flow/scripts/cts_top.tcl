@@ -281,7 +281,12 @@ foreach hang [concat $hangs [list $east_hang]] {
 # Every far hang needs the top's registers clocked at least as late as its
 # own way and insertion delay, 892 ps at the slow corner for slice 3. One
 # chain of BUFx12 between the clock pin and the tree delays every west
-# register alike, so that the gates and the free registers share it.
+# register alike, so that the gates and the free registers share it. Its
+# links stand in a block of four columns 6 um apart and rows 3.24 um
+# apart beside the pin: placed all at the pin, the 24 links of run
+# flow-13 and the first repeaters of the hangs that tap them stood within
+# a few um, and the static drop there read 1.11% on VSS against the top's
+# 1% (run signoff-14).
 set west_mean [dict get [register_means clk] slow]
 set clock_net [[$block findBTerm clk] getNet]
 set tree_loads [list]
@@ -299,7 +304,9 @@ while {$west_mean < $needed + 20.0 && $links < 60} {
     $out setSigType CLOCK
     [$link findITerm A] connect $feed
     [$link findITerm Y] connect $out
-    $link setLocation [expr {max(0, $port_x + 2 * $dbu)}] $port_y
+    set column [expr {$links % 4}]
+    set row [expr {($links / 4) % 8}]
+    $link setLocation [expr {max(0, $port_x + 2 * $dbu + round($column * 6.0 * $dbu))}] [expr {$port_y + round($row * 3.24 * $dbu)}]
     $link setPlacementStatus PLACED
     set feed $out
     incr links

@@ -72,41 +72,7 @@ puts "eco: repair_design done"
 # where the pins lie beside the SRAMs (their bottom edge is at 47.5 um),
 # and the legalization below puts them on the nearest free sites (at
 # most 3 um away in a trial on that final slice, after which every chain
-# was under 280 um).
-proc feedthrough_chains {block} {
-  set chains [list]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![string match bc_out_* $name]} {
-      continue
-    }
-    set cells [list]
-    set net [$bterm getNet]
-    set reached 0
-    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      lappend cells $driver
-      set net [[$driver findITerm A] getNet]
-      if {[llength [$net getBTerms]] > 0} {
-        set reached 1
-        break
-      }
-    }
-    if {$reached} {
-      lassign [$bterm getFirstPinLocation] found pin_x pin_y
-      lappend chains [list $name $pin_y [lreverse $cells]]
-    }
-  }
-  return $chains
-}
+# was under 280 um). feedthrough_chains is in clock_hang.tcl.
 proc chain_length {cells} {
   set length 0
   lassign [[lindex $cells 0] getLocation] px py
@@ -150,6 +116,32 @@ proc straighten_feedthroughs {block ratio band_top} {
 if {$level eq "lsu_slice"} {
   lassign [straighten_feedthroughs $block 1.15 45.0] straightened moved_buffers
   puts "eco: $straightened broadcast feedthroughs straightened, $moved_buffers buffers moved"
+}
+
+# Give the feedthroughs' repeaters the drive of a long wire
+# Every buffer of a feedthrough but the one at its bc_out pin drives a
+# hop of 25 to 55 um, and repair leaves many at the size that met slew:
+# on flow-13's final slice, bc_in_lane_row[152]'s BUFx2 port buffer took
+# 124 ps over its first 52 um, and each BUFx3 after it about 60 ps over
+# 30 um, against 38 ps for a BUFx12 over the same 30 um; that
+# feedthrough missed by 0.120 ns at SS with no delay cell on it (run
+# signoff-13). Each buffer below the given drive becomes that size; the
+# legalization below places the wider cells.
+proc size_feedthroughs {block master_name drive} {
+  set resized 0
+  foreach chain [feedthrough_chains $block] {
+    foreach cell [lrange [lindex $chain 2] 0 end-1] {
+      if {[regexp {^BUFx(\d+)} [[$cell getMaster] getName] -> size] && $size < $drive} {
+        replace_cell [$cell getName] $master_name
+        incr resized
+      }
+    }
+  }
+  return $resized
+}
+if {$level eq "lsu_slice"} {
+  set resized_buffers [size_feedthroughs $block BUFx6f_ASAP7_75t_L 6]
+  puts "eco: $resized_buffers feedthrough buffers made BUFx6f"
 }
 
 # Give far clock sinks a buffer of their own
@@ -221,9 +213,15 @@ set slew_cells [collector_slew_cells 250.0]
 puts "eco: [llength $slew_cells] collector delay cells' delay moved to their loads for slew"
 
 # Repair hold at both corners, with the delay cells
-# Setup is not traded for hold here, since no later stage repairs it.
+# Setup is not traded for hold here, since no later stage repairs it. In
+# the slice the broadcast feedthroughs' nets are kept (see the tree
+# stage).
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 5
+if {$level eq "lsu_slice"} {
+  repair_hold_sparing_feedthroughs -hold_margin 5
+} else {
+  repair_timing -hold -hold_margin 5
+}
 set_dont_use $hold_delay_cells
 puts "eco: hold repair done"
 

@@ -57,8 +57,14 @@ if {$level ne "lsu_slice"} {
 }
 
 # Repair hold at both corners, with the delay cells
+# In the slice the broadcast feedthroughs' nets are kept (see the tree
+# stage).
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 5
+if {$level eq "lsu_slice"} {
+  repair_hold_sparing_feedthroughs -hold_margin 5
+} else {
+  repair_timing -hold -hold_margin 5
+}
 set_dont_use $hold_delay_cells
 set input_cells [input_hold_cells 15.0 100.0 HB1xp67_ASAP7_75t_L]
 puts "resize: hold repair done, [llength $input_cells] input endpoints given a delay cell"
