@@ -9,6 +9,7 @@ What each port does from cycle to cycle is specified in *Tarland-LSU interface*.
 
 The block is not signed off yet.
 Each figure on this page names the run or document that it comes from, and a figure that no run has measured is marked as not run.
+The outline, pin places and clock figures below were read from runs flow-4 and revb-grid-2. The base has since been rebuilt at 912.546 x 108.840 um (run flow-14), with the partitions' widths of that run, and the figures of this page have not yet been read again from its final databases (see `Open items`_).
 
 Outline
 -------
@@ -478,18 +479,18 @@ Both revisions are built from the same RTL and synthesized netlists, and one sli
      - 2.424 um, 8 rows
      - 4.5 um, 15 rows
    * - Starting utilization, slice and front end
-     - 40.9% and 47.8% (run flow-4)
-     - 52.8% and 55.5% (run revb-grid-2)
+     - 41.0% and 47.8% (runs flow-14 and flow-11)
+     - 52.5% and 55.5% (run revb-flow-1)
    * - Built as far as
-     - front end routed, slice through global routing, top placed (run flow-4)
-     - power grid, with the top on stand-in views of the partitions (run revb-grid-2)
+     - every level routed, with views (run flow-14; the front end of run flow-12)
+     - front end through its ECO stage with 990 routing violations, slice placed with a 1,882 overflow estimate, top through the power grid on stand-in views (runs revb-flow-1 and revb-grid-2)
    * - Timing, power, IR and routing
-     - as given on this page
-     - not run
+     - as given on this page and in `Open items`_
+     - not run on a routed top
 
 Pick revision B only if your collector needs the north 10.884 um.
 The two revisions connect in the same way, and a chip floorplan made for one fits the other once the north boundary moves.
-Revision B starts its partitions fuller, with the same slice that is already congested in the base (see `Open items`_), and nothing beyond its power grid has been run.
+Revision B starts its partitions fuller, with the same slice that is already congested in the base (see `Open items`_), and neither of its partitions has yet routed clean (run revb-flow-1).
 
 The pin displacement report compares the pins of two top databases, north pins in x and layer and the others in x, y and layer.
 On the pin databases of run revb-grid-2 it found no displaced pin on any edge, and ``make signoff VARIANT=B`` fails on any displacement against the base.
@@ -502,27 +503,17 @@ Open items
 
    * - Open item
      - What it means for you
-   * - The top has no clock tree, routing or sign-off at this outline. Its tree stage stopped in legalization with 692 cells without a site in the north margin, most of them the collector's input buffers and their hold cells (run flow-4).
-     - No hand-off (GDS, netlist, parasitics, pin table) exists for either revision yet, the block's clock insertion delay is unknown, and the outline and pins on this page can still change.
-   * - The placed top has 15,905 global-route overflow, mostly on M6 where its routes cross the partitions (run flow-4). Its last routing left 6 violations (run flow-2).
-     - The block is not yet shown to route. Its routing limit of M7 is locked, and M8 and M9 stay free whatever the fix.
-   * - The top's last sign-off missed setup by 0.542 ns at SS (reset tree into the completion logic) and hold by 0.100 ns at FF, and its port registers were up to 0.235 ns from the registers' mean against 0.056 ns allowed, with clock slew over the limit at 2 pins (run signoff-1).
-     - The port budgets count from that mean and are not yet met as stated at the block's pins.
-   * - Scan ports of the top: ``scan_out[10]`` missed setup by 0.183 ns (run signoff-1), ``scan_in[11]`` missed hold by 0.002 ns at FF (run signoff-2), and the placed top misses 0.251 ns from ``scan_in[7]`` to slice 3, where one buffer drives the whole wire (run flow-4).
-     - The scan ports do not yet meet their budgets. Mission-mode timing of your functional ports is not affected.
-   * - In the last routed top, 15 pins were over the slew limit and 2,614 ports met a partition pin with no buffer between (run signoff-1). The flow has buffered each top port since, but the top has not been rebuilt.
-     - A routed top with a buffer on each port, as `Port timing budgets`_ assumes, has not been seen.
-   * - The top's GDS had 899 DRC markers in 14 rule groups (run signoff-2); its DRC has not been run on a later GDS. Sign-off's LVS of the top, which ran out of memory at 48.9 GB in run signoff-1, passes on the top of run flow-11 (run signoff-10). The top's full sign-off has not finished, and none of its figures is recorded.
-     - The top GDS has no clean DRC yet, and the block's power has no figure for the top's own logic.
-   * - The slice routes clean and passes LVS, DRC and its IR drop (0.41%, an estimate) in its last sign-off, but fails setup (-0.066 ns at SS on the serializer's last-group test), the broadcast feedthrough's output setup (-0.065 ns), hold (-0.018 ns at FF), clock slew (12 pins), port-register skew (59.8 ps against 55.6) and pin slew (34 pins) (run signoff-10). It places at -0.074 ns against -0.055 ns allowed.
+   * - The outline, pin tables, insertion delay and scan figures of this page come from runs flow-4 and revb-grid-2. The base is now 912.546 x 108.840 um (8.38:1) with a 179.496 um slice (run flow-14), and its pins have not been tabulated again from that top's final database.
+     - The outline and pin places on this page can still change; ``make`` writes the pin table of the current build into ``build/handoff/base``.
+   * - The top misses setup by 0.085 ns at SS on one path from the front end through slice 2's broadcast feedthrough into slice 3, and hold by 0.0042 ns at FF from the ``col_valid`` port into the front end; 3 pins of its east region are over the slew limit (0.330 ns at most) (run signoff-16, a sign-off with ``--only``).
+     - The hold miss lies at one of your ``col_`` inputs, inside the block; the other misses lie inside the block. Your port budgets are unchanged.
+   * - The top's full sign-off has not run since run signoff-1. Its drc last passed on the GDS of run flow-12 (run signoff-12) and its lvs on that of run flow-11 (run signoff-10); its bench, coverage and mutant checks run in CI on the RTL, and its gate-level simulation and equivalence have not run on a later netlist.
+     - The current GDS has no drc or lvs result of its own yet.
+   * - The slice misses setup by 0.094 ns at SS (its serializer's loop and its decode stage's compare into the hazard registers), its feedthrough outputs by 0.061 ns, hold by 0.016 ns at FF on 10 FIFO words, and has 31 pins over the slew limit (run signoff-15).
      - The slice is four of the five partitions; its timing and so its views are not final.
-   * - The top's static IR drop read 11.16% on VSS in its strip in a partial sign-off on the partitions' final views (run signoff-10), against its 1%; the cause is not yet traced.
-     - The block does not yet meet its 3%, and its supply figures are not final.
-   * - The front end is SIGNOFF OPEN. It misses setup by 0.036 ns on the coalescer's lane gate enables and by 0.034 ns on broadcast outputs, hold by 0.003 ns at FF on 13 endpoints behind the collector inputs, slew at 34 pins on the scan enable's branches, and has 16 routing violations with one short (run signoff-3).
-     - The hold miss was judged at the front end's pins, behind the ``col_`` ports, and has not been measured at the block's pins. The other misses lie inside the block.
-   * - The budgets of the broadcast feedthrough between the partitions were not re-derived for the partitions' current widths.
-     - They lie inside the block and do not change your budgets.
-   * - Revision B has run only through the power grid, the top on stand-in views of the partitions (run revb-grid-2).
+   * - The block's static IR drop is 0.59% at the top and 0.41% in the slice (runs signoff-16 and signoff-15), estimates on the SRAM model.
+     - The block is within its 3%; the SRAM power behind these figures is assumed (see `Figures that rest on the SRAM model`_).
+   * - Revision B's front end does not route clean (990 violations after its ECO stage), its slice overflows at placement (1,882 in the estimate), and its top has not been built on them (run revb-flow-1).
      - Revision B has no timing, power, IR or routing figure. Only its outline and pins are measured.
    * - The hand-off carries the top's GDS, DEF, netlist, parasitics and SDCs, and abstracts and Liberty views of the partitions only.
      - No abstract (LEF) or timing model (Liberty) of ``tarland_lsu`` itself is delivered yet. You cannot place and time the block as a macro from the hand-off alone.

@@ -168,3 +168,12 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 167,flow-12,tarland_lsu,ECO and resize stages and final (routed partition views),0.013,0.000,0.005,333,0,19247,
 168,flow-13,tarland_lsu,placement,0.009,0.000,0.000,0,,16859,2866.8
 169,flow-13,tarland_lsu,ECO and resize stages and final (far registers on nearer leaves; rst_n hold timed),-0.145,-0.172,0.002,0,0,18939,
+170,flow-14,lsu_slice,global route after the tree (full test as count == 4; 184.248 um outline; stopped),-0.467,-7.587,-0.018,151,,,
+171,flow-14,lsu_slice,placement (FIFO slot gates on registers),-0.046,-1.324,-0.006,121,,35959,5534.8
+172,flow-14,lsu_slice,global route after the tree,-0.551,-19.727,-0.067,276,,,
+173,flow-14,lsu_slice,ECO and resize stages and final (feedthroughs spared by hold repair and sized),-0.094,-14.604,-0.005,359,0,41844,
+174,flow-14,tarland_lsu,placement,-0.002,-0.003,-0.041,0,,16781,2854.4
+175,flow-14,tarland_lsu,ECO and resize stages and final (root chain spread),-0.085,-0.085,0.000,0,0,18714,
+176,revb-flow-1,lsu_frontend,placement (revision B),0.004,0.000,-0.049,0,,33836,4877.9
+177,revb-flow-1,lsu_frontend,ECO stage (revision B; stopped in the resize stage),-0.056,-0.414,0.001,743,990,,
+178,revb-flow-1,lsu_slice,placement (revision B; stopped),-0.045,-1.158,-0.005,1882,,35945,5538.8
