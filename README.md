@@ -37,7 +37,7 @@ The slice's and the top's figures below come from run flow-14 and its sign-off r
 | Static IR drop | <= 2% (partitions), 1% (top) | `lsu_slice` 0.41% VDD, 0.40% VSS; `lsu_frontend` 0.30% and 0.30%; top 0.59% and 0.59% (estimates, typical-only SRAM model) | signoff-15; signoff-17; signoff-16 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
 | Full scan | every flop | every chain shifts through in simulation on the final netlists (`scan_shift.sh`): the slice's 2 chains and the top's 12 (flow-14), the front end's 2 (flow-12) | flow-14; flow-12 |
-| No control output unknown after reset | none | none (four-state reset check) | CI trial on `cc69455` |
+| No control output unknown after reset | none | none (four-state reset check) | CI trial on `7f3182c` |
 
 The cell target is corrected to the synthesized counts: with `PENDING_ENTRIES` = 4, at the top of its range, the synthesized levels hold about 155,000 cells, and the requirements' 126,000 was planned for fewer entries.
 The worst setup and hold paths of each level from signoff-1's reports are in doc/reports (written by `scripts/path_excerpts.sh base signoff-1`).
@@ -45,7 +45,7 @@ The worst setup and hold paths of each level from signoff-1's reports are in doc
 ## Closed and open
 
 Closed:
-- Specification, interface, partition interfaces, integration notes for the chip and the review table (doc/).
+- Specification, interface, partition interfaces, integration notes for the chip (their outline and pin figures are still those of runs flow-4 and revb-grid-2, see Open) and the review table (doc/).
 - Full-size RTL of all three levels, with `PENDING_ENTRIES` = 4. Three entries saved only about 650 cells per slice at synthesis (30,047 against 30,693) and would leave 12 SRAMs, so four was kept.
 - Self-checking testbench with eleven runs at the top, seven at the front end and eight at the slice, all passing in sign-off's bench check. The entries run now also meets a store with a commit of the entry that it takes, whose outcome *Tarland-LSU interface* (Store commits) settles. Mutants: the front end 30 of 30 and 18 of 20 (runs/mutants-2.rst; sign-off's mutant check passes in signoff-6), the slice 28 of 30 and 19 of 20 after the builder per SRAM pair, where the `row_sets` run catches the two mutants of the second builder that no run reached before (runs/mutants-3.rst), the top 27 of 30 and 19 of 20 in CI.
 - Equivalence proofs of the modules reworked after the RTL freeze (`formal/equiv.sh all`, six units, the FIFO again after its slot gates' rework), four-state reset check, and Murphi models of the messages and of the slice pipeline (`make model`).
