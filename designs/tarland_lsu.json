@@ -50,7 +50,8 @@
       "+test=reset_fabric",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=reset_copy"
     ]
   },
   "spec": "doc/specification.rst",

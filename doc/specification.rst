@@ -305,6 +305,7 @@ It is sent from a holding register that is loaded only when a handshake starts a
 A reset of either domain in the middle of a transfer therefore never shows the receiver a torn value, only the old or the new one.
 
 The fabric side sends a copy after every write of ``WINDOW`` or ``ENABLE``, after a clear, after ``hresetn`` and after a core reset, once the previous handshake has finished.
+While it sees the core in reset, the fabric side withdraws an open request and starts no handshake, so that after a core reset the core takes only a copy loaded after the fabric saw that reset.
 The core side sends the counts again as soon as the previous handshake has finished.
 
 Test

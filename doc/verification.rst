@@ -48,6 +48,7 @@ What every run checks
 - A watchdog ends a hung run with ``BENCH FAIL``.
 
 Where the interface leaves a choice open, the bench accepts every allowed outcome.
+For the register copy, that is any value that ``WINDOW`` and ``ENABLE`` have held since the last copy that the bench knows the core took, and after a core reset only their values from the fall of ``rst_n`` on.
 An instruction that has sent nothing yet may use any copy of ``WINDOW`` and ``ENABLE`` that was valid since its acceptance, because it can still wait in the input buffer.
 
 The bench learns a store's entry from its first bank output, and the store left the input buffer no later than six cycles before that output.
@@ -67,7 +68,7 @@ The last column gives the findings of the design review that each run covers, nu
      - What it checks
      - Finding
    * - ``+test=workload``
-     - 48 warps of mixed shared, global, generic and reserved traffic, then six warps with slow commits and many replays, then 1,600 conflict-free all-shared 32-bank instructions. The stretch gives ``FIGURE instructions_per_cycle``, ``FIGURE bank_requests_per_cycle`` and ``FIGURE first_request_cycles``.
+     - 48 warps of mixed shared, global, generic and reserved traffic, then six warps with slow commits and many replays, then 1,600 conflict-free all-shared 32-bank instructions. The stretch gives ``FIGURE instructions_per_cycle``, ``FIGURE bank_requests_per_cycle`` and ``FIGURE first_request_cycles``. Last, generic loads and stores over 48 warps with lanes 0 to 15 in the window (one group in each slice) and lanes 16 to 31 in one line outside it must be accepted at exactly one per cycle, and with two lines at exactly one per two cycles.
      - 2
    * - ``+test=conflicts``
      - Conflicts from 1-way to 32-way, lanes sharing a word, row sets of one, two and three groups, an empty row set that clears an entry, back-to-back fully divergent global loads and stores, fully divergent loads of all 48 warps at once, slice 2 backed up by conflicts while the other slices stream, the lowest active lane at every position, and every row bit of every entry and bank both set and clear.
@@ -93,13 +94,16 @@ The last column gives the findings of the design review that each run covers, nu
    * - ``+test=reset_min +seed=1`` to ``3``
      - Each reset at its minimum length, alone and both together, from random traffic, at every offset from a ``WINDOW`` or ``ENABLE`` write and from an error-count change over one crossing round trip. Each seed takes every third offset. Generic probes right after the reset must show a whole copy, and every ``ERR_COUNT`` read must be a whole count.
      - 6
+   * - ``+test=reset_copy``
+     - A core reset at its minimum length that falls 0 to 1 ns after a write of ``WINDOW``, in steps of 0.1 ns, where that write follows a clear, a write of ``ENABLE`` or a write of ``WINDOW`` in the transfer before. A generic load offered in the first cycle in which ``col_ready`` is high must find its odd lanes in the new window and its even lanes global.
+     - 6
 
 Findings 8 to 12 concern pins, routing and floorplan and are covered by the flow's checks, not by the testbench.
 
 Seven more runs are aimed at the partitions' own logic, where the mutant checks of the slice and the front end found faults that the runs above did not reach.
 They are part of the partitions' own benches (``designs/lsu_slice.json`` and ``designs/lsu_frontend.json``), so a release counts them there.
 The first six are in both, and ``row_sets``, which is aimed at the slice's row-set builders, is in the slice's bench only.
-The top level's bench already has eleven runs of the twelve that sign-off allows, so the top runs all seven as an extra bench (``[[extra_bench]]`` in its configuration), which the mutant and coverage checks count but a release does not.
+The top level's bench already has the twelve runs that sign-off allows, so the top runs all seven as an extra bench (``[[extra_bench]]`` in its configuration), which the mutant and coverage checks count but a release does not.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +226,7 @@ Six units were rebuilt after the RTL freeze: four to take a same-cycle decision 
 The FIFO was reworked a second time, after run signoff-13, where its slots' gate enables, ``bc_valid & write_slot[slot]``, missed setup by 0.133 ns at SS from the ``bc_in_valid`` port: the slot at the write pointer now loads the broadcast bus in every cycle unless the FIFO is full, so its gate's enable comes from registers alone, and a valid broadcast keeps what it wrote by moving the pointer on.
 A slot at the write pointer holds no instruction unless the FIFO is full, and the credits never send to a full FIFO (*Partition interfaces*, section Credits), so the miter assumes that no broadcast arrives at a full FIFO; its earlier form also let a broadcast arrive at a full FIFO that popped in the same cycle, which the reworked FIFO would not take.
 A copy whose slot gates leave out the full test (``write_slot[slot]`` alone) fails the proof (induction UNKNOWN, run in this rework).
-``formal/equiv.sh UNIT`` reads the frozen module from commit ``0803a57`` with ``git show`` at run time and renames it. For five units it runs a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low; the serializer is proved by Yosys's equivalence passes instead (below).
+``formal/equiv.sh UNIT`` reads the frozen module from commit ``0803a57`` with ``git show`` at run time and renames it. For five units it runs a SymbiYosys miter of the two by k-induction, with each clock gate modelled as a latch and an AND gate and ``scan_en`` held low; the serializer is proved by Yosys's equivalence passes instead, and the coalescer by both (below).
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +257,8 @@ A copy whose slot gates leave out the full test (``write_slot[slot]`` alone) fai
      - about 30 seconds
    * - ``formal/equiv.sh frontend_coalescer``
      - ``lsu_frontend_coalescer``
-     - the lane data registers in every cycle from a common power-up state, and the rest of the text against the frozen module
-     - about 10 seconds
+     - the lane data registers in every cycle from a common power-up state, then every output and register against a mapped frozen copy
+     - about 20 seconds
 
 The revised serializer finds each bank's lowest remaining lane's row with a tree of two-way selects, and holds the lanes still to serve in two registers: ``left_lanes``, the lanes that the last group left (zero after a last group or an idle cycle), and ``loaded_lanes``, the next instruction's lanes, taken in every enabled cycle, with ``fresh`` saying which one holds them. ``pending`` is then the wire ``left_lanes | (fresh & loaded_lanes)``, so the last-group test no longer selects the lanes' next value. Each share of 32 lanes, with its copy of ``fresh``, sits behind a clock gate of its own with the same clock, enable and test enable, since under one gate synthesis merged the eight copies of ``fresh`` into one register of 256 loads.
 ``equiv_make`` pairs the two modules' signals by name, the frozen ``pending`` register with the revised ``pending`` wire among them, and ``equiv_simple -seq 1`` proves each pair equal by SAT from equal pairs one step before; ``equiv_status -assert`` fails on any pair left unproven. All 1,316 pairs are proven (1,326 when the lanes had one gate). Since registers are matched by name, the proof shows that the revised serializer steps as the frozen one from any common state; it says nothing of a power-up state that differs between them before the first load of the lanes, which neither copy resets.
@@ -267,12 +271,13 @@ The broadcast register takes its fields whenever ``capture`` is asserted, and it
 The assumption holds because the front end drives ``capture`` from ``head_valid`` and ``load`` from ``advance``, which contains ``head_valid``.
 A cover task must reach a load that follows a cycle with ``capture`` asserted and ``load`` low.
 The coalescer's lane data registers take the same change, with the gate opened by ``capture`` and ``load`` selecting new data over the held value.
-A miter of the whole coalescer against its frozen copy was still undecided after an hour, by k-induction at depths 2 and 4 and by PDR, because both copies' 32-lane key compares enter every step.
-The proof is therefore split in two.
-``equiv.sh`` first maps the reworked lines back to the frozen ones (the ``capture`` port, the gate's enable and the six held assignments) and requires the rest of the text, comments aside, to equal the frozen module.
-The miter then shows that the lane data registers of both copies hold the same values in every cycle after a common power-up state, so every other register and output, whose logic is the same text, follows.
-A power-up difference in those registers would reach no output before the first load, which no proof covers.
-For this unit ``--break`` selects ``key`` by ``capture`` instead of ``load``, which the text check rejects, and the miter alone, run on the same copy, fails with a counterexample.
+The coalescer also finds its starting lane itself, as the lowest lane of ``load_lanes``, where the frozen one took it on ``load_first``.
+A miter of the whole coalescer against its frozen copy was still undecided after an hour, by k-induction at depths 2 and 4 and by PDR, because both copies' 32-lane key compares enter every step, so the proof is split in two.
+The SymbiYosys miter gives the frozen coalescer the lowest lane of ``load_lanes`` on ``load_first`` and shows that the lane data registers of both copies hold the same values in every cycle after a common power-up state.
+``equiv.sh`` then maps the frozen module's reworked lines to the current ones (the ``capture`` port, the gate's enable, the six held assignments, and the find-first on ``load_lanes`` in place of the ``load_first`` port), and fails if any mapping edit changes nothing.
+Yosys's equivalence passes prove the current coalescer equal to that mapped copy at all 3,175 matched signals, as for the serializer.
+A power-up difference in the lane data would reach no output before the first load, which no proof covers.
+For this unit ``--break`` feeds the find-first the inverted ``load_lanes``, which leaves 63 signals unproven, and a copy that takes ``key`` on ``capture`` instead of ``load`` fails the miter with a counterexample.
 An undecided proof is a failure.
 ``--break`` runs the proof on a copy with one term changed, so that you can see it fail, and ``--git DIR`` names the repository that holds the frozen commit.
 ``formal/equiv.sh all`` runs the six proofs in turn, each in its own folder under ``--out DIR`` (by default ``build/formal/UNIT``), and fails if any of them fails.

@@ -11,8 +11,11 @@ units="slice_fifo slice_serializer slice_write frontend_skid frontend_broadcast 
 # span several files and modules; every module of the unit is renamed in the frozen copies.
 # An empty task list runs the .sby file as a whole. A unit with a Yosys script (ys_file) in place of a
 # .sby file is proved by Yosys's equiv passes, and passes only when its log says that every point is proven.
+# A unit with a frozen_map edit also gets a mapped copy of the frozen module (src/NAME_frozen_mapped.v),
+# and a unit with both a Yosys script and a .sby file runs both, the script first.
 select_unit() {
   shared=
+  frozen_map=
   same_text=
   sby_file=
   ys_file=
@@ -61,12 +64,18 @@ select_unit() {
     frontend_coalescer)
       rtl=rtl/lsu_frontend_coalescer.v
       module=lsu_frontend_coalescer
-      break_edit="s/key <= load ? load_key : key;/key <= capture ? load_key : key;/"
-      break_grep="key <= capture ? load_key : key;"
+      break_edit="s/    .lanes(load_lanes),/    .lanes(~load_lanes),/"
+      break_grep="    .lanes(~load_lanes),"
       sby_file=formal/frontend_coalescer_equiv.sby
+      ys_file=formal/frontend_coalescer_equiv.ys
       tasks="prove cover"
-      shared=rtl/lsu_frontend_first.v
-      same_text='/^ *input  wire         capture,$/d; s/\.enable(capture)/.enable(load)/; s/^\( *\)\([a-z]*\) <= load ? load_\2 : \2;$/\1\2 <= load_\2;/'
+      shared="rtl/lsu_frontend_first.v formal/icg_model.v"
+      frozen_map='/^  input  wire \[31:0\]  load_first,$/d
+        s/^  input  wire         load,$/&\n  input  wire         capture,/
+        s/^  wire \[31:0\]  rest_first;$/&\n  wire [31:0]  load_first;/
+        s/^  \/\/ Remaining lanes and their lowest lane$/  lsu_frontend_first u_load_first (\n    .lanes(load_lanes),\n    .first(load_first)\n  );\n\n&/
+        s/\.enable(load)/.enable(capture)/
+        s/^\( *\)\([a-z]*\) <= load_\2;$/\1\2 <= load ? load_\2 : \2;/'
       ;;
     *)
       return 1
@@ -108,6 +117,17 @@ prove_unit() (
     echo "equiv: ${unit}: frozen ${name} from ${frozen_commit}"
   done
 
+  # Map the frozen module's reworked lines to the current ones, and check that every edit applied
+  if [ -n "${frozen_map}" ]; then
+    base=$(basename "${rtl%% *}" .v)
+    while read -r edit; do
+      sed -e "${edit}" "${out}/src/${base}_frozen.v" | cmp -s - "${out}/src/${base}_frozen.v" \
+        && fail "the mapping edit ${edit} changes nothing in the frozen ${base}"
+    done <<< "${frozen_map}"
+    sed -e "${frozen_map}" "${out}/src/${base}_frozen.v" > "${out}/src/${base}_frozen_mapped.v" || fail "cannot map the frozen ${base}"
+    echo "equiv: ${unit}: mapped copy of the frozen ${base}, every edit applied"
+  fi
+
   # Copy the current modules, with one term of the first inverted on request
   first=${rtl%% *}
   for file in ${rtl}; do
@@ -146,8 +166,10 @@ prove_unit() (
     [ ${status} -ne 124 ] || fail "yosys timed out after 3600 s (${out}/equiv.log)"
     [ ${status} -eq 0 ] || fail "yosys exited with status ${status} (${out}/equiv.log)"
     grep -q '^  Equivalence successfully proven!$' "${out}/equiv.log" || fail "the log does not say that every point is proven (${out}/equiv.log)"
-    echo "equiv: ${unit}: PASS"
-    return 0
+    if [ -z "${sby_file}" ]; then
+      echo "equiv: ${unit}: PASS"
+      return 0
+    fi
   fi
   cp "${sby_file}" "${out}/" || fail "missing ${sby_file}"
 

@@ -93,7 +93,6 @@ module lsu_frontend #(
   wire [31:0]   lane_window;
   wire [31:0]   lane_shared;
   wire [31:0]   lane_global;
-  wire [31:0]   active_first;
   wire [159:0]  lane_bank;
   wire [351:0]  lane_row;
   wire [863:0]  lane_key;
@@ -208,12 +207,6 @@ module lsu_frontend #(
 
   assign lane_shared = head_mask & ({32{space_shared}} | ({32{generic_shared}} & lane_window));
   assign lane_global = head_mask & ({32{space_global}} | ({32{space_generic}} & ~({32{window_en}} & lane_window)));
-
-  // Start the coalescer at the lowest active lane, which is known before classification
-  lsu_frontend_first u_active_first (
-    .lanes(head_mask),
-    .first(active_first)
-  );
 
   // Store entries
   lsu_frontend_pending #(
@@ -339,7 +332,6 @@ module lsu_frontend #(
     .load(advance),
     .capture(head_valid),
     .load_lanes(lane_global),
-    .load_first(active_first),
     .load_key(lane_key),
     .load_word(lane_word),
     .load_upper(upper),

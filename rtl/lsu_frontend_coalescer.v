@@ -7,7 +7,6 @@ module lsu_frontend_coalescer (
   input  wire         load,
   input  wire         capture,
   input  wire [31:0]  load_lanes,
-  input  wire [31:0]  load_first,
   input  wire [863:0] load_key,
   input  wire [159:0] load_word,
   input  wire [47:0]  load_upper,
@@ -44,6 +43,7 @@ module lsu_frontend_coalescer (
   wire [31:0]  match;
   wire [31:0]  rest;
   wire [31:0]  rest_first;
+  wire [31:0]  load_first;
   wire         finish;
   wire         request;
   wire [15:0]  upper_select;
@@ -82,8 +82,7 @@ module lsu_frontend_coalescer (
     end
   endgenerate
 
-  // Serve every remaining lane of that line.
-  // A selected lane outside the remaining set (a generic lane in the window) only moves the selection on.
+  // Serve every remaining lane of that line
   assign select_valid = |(select & remaining);
 
   generate
@@ -101,6 +100,14 @@ module lsu_frontend_coalescer (
   lsu_frontend_first u_first (
     .lanes(rest),
     .first(rest_first)
+  );
+
+  // Start at the lowest global lane
+  // Finding it on the classified lanes lengthens only the load path into
+  // the selection, which has slack, and keeps the find-first off the loop.
+  lsu_frontend_first u_load_first (
+    .lanes(load_lanes),
+    .first(load_first)
   );
 
   // Remaining lanes and their lowest lane

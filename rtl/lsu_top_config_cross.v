@@ -52,8 +52,10 @@ module lsu_top_config_cross (
   );
 
   // Start a handshake once the previous one has finished. Never in hresetn,
-  // because the core may still be capturing the copy that the reset cut short.
-  wire start = hresetn & send_pending & ~request & ~acknowledge_seen;
+  // because the core may still be capturing the copy that the reset cut short,
+  // and never while the core is in reset, so that the core takes only a copy
+  // loaded after the fabric saw its reset.
+  wire start = hresetn & send_pending & ~request & ~acknowledge_seen & ~core_in_reset;
 
   // Track what the core still lacks
   always @(posedge hclk) begin
@@ -64,9 +66,11 @@ module lsu_top_config_cross (
     end else begin
       send_pending <= send_request | clear_request | core_in_reset | (send_pending & ~start);
       clear_pending <= clear_request | (clear_pending & ~start);
+      // A core reset withdraws an open request, whose copy the core may have
+      // captured and then lost, or may not have captured at all.
       if (start) begin
         request <= 1'b1;
-      end else if (acknowledge_seen) begin
+      end else if (acknowledge_seen | core_in_reset) begin
         request <= 1'b0;
       end
     end

@@ -214,6 +214,22 @@ module tb_tarland_lsu;
   always @(negedge rst_n) begin
     #0.01;
     if (col_ready !== 1'b0 || cmt_ready !== 1'b0) bench.fail("col_ready or cmt_ready still high after rst_n fell");
+
+    // After a core reset the core holds only a copy sent after the reset, so
+    // it can carry the registers as they are now or a later write, never an
+    // older value. A STATUS read from before the reset no longer settles it.
+    bench.cfg_allowed.delete();
+    bench.cfg_allowed.push_back(bench.current_config());
+    bench.collapse_pending = 1'b0;
+  end
+
+  // Count idle and stalled collector cycles while a rate is measured
+  int idle_cycles = 0;
+  int stalled_cycles = 0;
+
+  always @(posedge clk) begin
+    if (bench.stretch_on && !col_valid) idle_cycles++;
+    if (bench.stretch_on && col_valid && !col_ready) stalled_cycles++;
   end
 
   // ---------------------------------------------------------------------------
@@ -1195,6 +1211,168 @@ module tb_tarland_lsu;
     wait_commits();
   endtask
 
+  // Generic instruction with lanes 0 to 15 in the window, lane i in bank i, and lanes 16 to 31 in lines outside it.
+  // Stores use even rows and loads odd rows, so that no load of the stream hits a store and none is replayed.
+  function automatic instr_t window_line_instruction(int w, bit store, int lines);
+    logic [47:0] target [LANES];
+    logic [29:0] window;
+    logic [29:0] outside;
+    int row;
+    logic [10:0] line_row [2];
+    window = bench.reg_window[29:0];
+    outside = window + 30'(bench.random_range(1, 1000));
+    row = 2 * bench.random_range(0, ROWS / 2 - 1) + (store ? 0 : 1);
+    line_row[0] = 11'(bench.random_word());
+    line_row[1] = line_row[0] ^ 11'(bench.random_range(1, 2047));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane < 16) target[lane] = bench.window_address(window, lane, row);
+      else target[lane] = {outside, line_row[lane % lines], 5'(bench.random_word()), 2'b0};
+    end
+    return bench.build(w, store, SPACE_GENERIC, '1, target);
+  endfunction
+
+  // Stream such instructions over every warp and measure the accepted rate once the stream is steady
+  task automatic line_rate_stream(int lines);
+    int start;
+    int per_warp;
+    int span;
+    real rate;
+    per_warp = 10;
+    bench.stretch_first = -1;
+    bench.stretch_last = -1;
+    bench.stretch_count = 0;
+    $display("[%0d] generic stream with lane 0 in the window and %0d line requests per instruction", bench.cycle, lines);
+    for (int i = 0; i < per_warp; i++) begin
+      for (int w = 0; w < WARPS; w++) bench.send(window_line_instruction(w, (i + w) % 3 == 0, lines));
+    end
+
+    // Measure from the third round of warps to the seventh
+    start = bench.accepted_total;
+    while (bench.accepted_total < start + 2 * WARPS) @(posedge clk);
+    idle_cycles = 0;
+    stalled_cycles = 0;
+    bench.stretch_on = 1'b1;
+    while (bench.accepted_total < start + 7 * WARPS) @(posedge clk);
+    bench.stretch_on = 1'b0;
+    wait_idle();
+    wait_commits();
+
+    // Check the rate
+    span = int'(bench.stretch_last - bench.stretch_first);
+    rate = real'(bench.stretch_count - 1) / real'(span);
+    $display("[%0d] %0d instructions accepted in cycles %0d to %0d, %0.3f per cycle, col_ready low in %0d offered cycles",
+             bench.cycle, bench.stretch_count, bench.stretch_first, bench.stretch_last, rate, stalled_cycles);
+    if (idle_cycles > 0) bench.fail($sformatf("bench left col_valid low in %0d cycles of the measured stream", idle_cycles));
+    if (span != lines * (bench.stretch_count - 1)) begin
+      bench.fail($sformatf("%0d line requests per instruction, lane 0 in the window: %0.3f instructions per cycle, expected %0.3f (col_ready low in %0d offered cycles)",
+                           lines, rate, 1.0 / lines, stalled_cycles));
+    end
+  endtask
+
+  task automatic run_line_rate();
+    write_config({bench.high_part, 14'h1A5A}, 32'h3);
+
+    // Commit every entry a few cycles after the store's last bank_done
+    bench.write_delay_max = 3;
+    bench.commit_delay_max = 4;
+    line_rate_stream(1);
+    line_rate_stream(2);
+    bench.write_delay_max = 12;
+    bench.commit_delay_max = 10;
+  endtask
+
+  // Generic load with its even lanes in one window and its odd lanes in another, lane i in bank i
+  function automatic instr_t split_probe(int w, logic [29:0] even, logic [29:0] odd);
+    logic [47:0] target [LANES];
+    for (int lane = 0; lane < LANES; lane++) target[lane] = bench.window_address(lane % 2 == 0 ? even : odd, lane, 300 + lane);
+    return bench.build(w, 1'b0, SPACE_GENERIC, '1, target);
+  endfunction
+
+  // Time of the hclk edge at which hcycle reaches a given count, from the clock generator's 0.3 ns start
+  function automatic realtime hclk_edge_time(longint count);
+    return 0.3 + HCLK_HALF_NS + HCLK_NS * (count - 1);
+  endfunction
+
+  // Write a register and then WINDOW in the next transfer, and reset the core a given time after the second write
+  task automatic reset_after_write(string name, logic [11:0] addr, logic [31:0] data, real delay);
+    localparam logic [29:0] OLD_WINDOW = 30'h5000;
+    localparam logic [29:0] NEW_WINDOW = 30'h5001;
+    localparam int PROBE_WARP = 47;
+    int first_id;
+    int second_id;
+    int acks;
+    int waited;
+    int status_id;
+    bit accepted;
+    realtime write_end;
+    logic [31:0] shared_seen;
+    logic [31:0] global_seen;
+    logic [31:0] status;
+
+    // Start from a settled copy of the old window
+    ahb_write(REG_WINDOW, {2'b0, OLD_WINDOW});
+    ahb_write(REG_ENABLE, 32'h3);
+    settle_config();
+
+    // Queue both writes back to back and find the edge that ends the second one
+    first_id = bench.ahb_enqueue(addr, 1'b1, SIZE_WORD, data);
+    second_id = bench.ahb_enqueue(REG_WINDOW, 1'b1, SIZE_WORD, {2'b0, NEW_WINDOW});
+    while (!bench.ahb_result_start.exists(second_id)) @(posedge hclk);
+    write_end = hclk_edge_time(bench.ahb_result_start[second_id] + 1);
+    if (write_end + delay < $realtime) bench.fail("bench: reset time already passed");
+    $display("[%0d] %s written, then WINDOW %08h, rst_n falls %0.1f ns after the second write", bench.cycle, name, NEW_WINDOW, delay);
+
+    // Reset for the minimum length and queue the probe meanwhile
+    acks = bench.ack_count[PROBE_WARP];
+    fork
+      core_reset(CORE_RESET_CYCLES, write_end + delay - $realtime, 0.4);
+      begin
+        while (!bench.core_in_reset) @(posedge clk);
+        bench.send(split_probe(PROBE_WARP, OLD_WINDOW, NEW_WINDOW));
+      end
+    join
+    if (bench.ahb_result_error[first_id] || bench.ahb_result_error[second_id]) bench.fail("register write before the core reset got ERROR");
+
+    // Watch the probe from its acceptance to its acknowledge
+    accepted = 1'b0;
+    waited = 0;
+    shared_seen = '0;
+    global_seen = '0;
+    while (bench.ack_count[PROBE_WARP] == acks) begin
+      @(posedge clk);
+      if (!accepted && col_ready) begin
+        if (!col_valid) bench.fail("probe not offered in the first cycle of col_ready");
+        accepted = 1'b1;
+        status_id = bench.ahb_enqueue(REG_STATUS, 1'b0, SIZE_WORD, 32'h0);
+      end else if (!accepted) begin
+        waited++;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_valid[b] && bank_warp[6 * (b / SLICE_BANKS) +: 6] == PROBE_WARP) shared_seen |= bank_lanes[32 * b +: 32];
+      end
+      if (lrq_valid && lrq_warp == PROBE_WARP) global_seen |= lrq_lanes;
+    end
+    ahb_wait(status_id);
+    status = bench.ahb_result_data[status_id];
+    $display("[%0d] col_ready after %0d cycles, probe shared lanes %08h, global lanes %08h, STATUS at acceptance %08h",
+             bench.cycle, waited, shared_seen, global_seen, status);
+    if (shared_seen != 32'hAAAA_AAAA || global_seen != 32'h5555_5555) begin
+      bench.fail($sformatf("%s, then WINDOW %08h, rst_n %0.1f ns later: first probe shared lanes %08h, global lanes %08h, expected aaaaaaaa and 55555555",
+                           name, NEW_WINDOW, delay, shared_seen, global_seen));
+    end
+    settle_config();
+  endtask
+
+  task automatic run_reset_copy();
+    string name [3] = '{"ERR_COUNT", "ENABLE", "WINDOW"};
+    logic [11:0] addr [3] = '{REG_ERR_COUNT, REG_ENABLE, REG_WINDOW};
+    logic [31:0] data [3] = '{32'h0, 32'h3, 32'h5000};
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("[%0d] core resets right after a write of %s and a write of WINDOW", bench.cycle, name[kind]);
+      for (int step = 0; step <= 10; step++) reset_after_write(name[kind], addr[kind], data[kind], 0.1 * step);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs aimed at the partitions
 
@@ -2019,7 +2197,10 @@ module tb_tarland_lsu;
     settle_config();
 
     case (bench.test_name)
-      "workload": run_workload();
+      "workload": begin
+        run_workload();
+        run_line_rate();
+      end
       "conflicts": run_conflicts();
       "hazards": run_hazards();
       "full_warp": run_full_warp();
@@ -2028,6 +2209,7 @@ module tb_tarland_lsu;
       "reset_core": run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_min": run_reset_min();
+      "reset_copy": run_reset_copy();
       "ecc_bits": run_ecc_bits();
       "fifo": run_fifo();
       "carries": run_carries();
