@@ -33,6 +33,7 @@ Operand collector (``col_``, north)
 
 An instruction is accepted in the cycle in which ``col_valid`` and ``col_ready`` are both high.
 That cycle is called cycle 0 of the instruction below.
+Until it is accepted, an offer may be changed or withdrawn.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +179,7 @@ Serialization
 ^^^^^^^^^^^^^
 
 Each slice serves its eight banks independently of the other slices, in groups of one cycle each.
+An instruction's groups in a slice leave in consecutive cycles, the last with ``bank_done[s]``.
 In every group, each bank with remaining lanes of the instruction takes the lowest-numbered remaining lane, and the request serves that lane and every remaining lane of the same bank with the same row.
 Those lanes then leave the remaining set.
 The number of groups of an instruction in a slice is the largest number of distinct rows in one of its banks, and at least one.
@@ -252,7 +254,7 @@ All ``rpl_`` outputs come straight from flops, and ``rpl_warp`` and ``rpl_replay
      - out
      - Warp ``w`` has no free store entry.
 
-Every accepted instruction is acknowledged exactly once, in acceptance order, after all its bank requests and line requests have left.
+Every accepted instruction is acknowledged exactly once, in acceptance order, in a cycle after its last bank request, ``bank_done`` and line request.
 The unit holds at most 32 instructions between acceptance and acknowledge.
 
 Store entries
@@ -306,13 +308,14 @@ Latency and throughput
 Without bank conflicts and with credit free, the first bank request of an instruction accepted in cycle 0 leaves in cycle 7.
 The requirement is at most 8 cycles.
 A conflict-free stream of instructions, each with one group per slice, is accepted at one instruction per cycle and issues up to 32 bank requests per cycle.
+An instruction with one group in each slice and at most one line request, accepted in cycle 0 on an idle unit, is acknowledged in cycle 14, so a conflict-free stream runs at one instruction per cycle when it rotates over at least 15 warps.
 
 Rules the unit relies on
 ------------------------
 
 The unit is correct only when its neighbours keep these three rules.
 
-1. The scheduler has at most one instruction per warp between acceptance and acknowledge, and it sends a load's replayed lanes before that warp's next instruction. A replay therefore never passes a younger store of its warp.
+1. The scheduler has at most one instruction per warp between acceptance and acknowledge, and it sends a load's replayed lanes before that warp's next instruction. A warp's next instruction, a replay included, is accepted no earlier than the cycle after its acknowledge. A replay therefore never passes a younger store of its warp.
 2. The banks commit a store only after all its writes are done and all four slices have shown ``bank_done`` with ``bank_write`` high for its warp and tag. A ``bank_done`` with ``bank_write`` low is never committed. Each bank completes its writes in the order in which it takes them.
 3. A core reset resets the whole core domain of the load-store pipe. The banks drop the commits that they owe, and the collector drops every instruction that awaits an acknowledge.
 
@@ -354,7 +357,7 @@ AHB-Lite registers (``ahb_``, west)
      - ERROR response.
    * - ``ahb_hrdata[31:0]``
      - out
-     - Read data, in the data phase. Zero when no read ends.
+     - Read data, in the data phase. Zero when no read ends, and in both cycles of an ERROR response.
 
 A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 An OKAY transfer has no wait state.
@@ -391,10 +394,12 @@ A write takes effect at the end of its data phase.
      - Bit 0 ``CORE_RESET``: the core domain is in reset. Bit 1 ``COPY_BUSY``: ``WINDOW`` and ``ENABLE`` have not yet reached the core.
 
 Unused bits read as 0 and are ignored on write.
+A write of ``STATUS`` gets an OKAY response and changes nothing.
 A transfer whose size is not a word gets an ERROR response and changes nothing.
 A transfer to ``ERR_COUNT`` while ``STATUS.CORE_RESET`` is 1 gets an ERROR response, because the counts live in the core domain.
 Addresses from 0x010 to 0xFFF read as 0 and ignore writes with an OKAY response.
 A read of ``WINDOW`` or ``ENABLE`` returns the register, which may not have reached the core yet (``COPY_BUSY``).
+``COPY_BUSY`` reads 1 from one cycle of ``hclk`` after ``CORE_RESET`` is set, and from the end of ``hresetn``, until the copy sent after that reset has arrived.
 
 Each count is the number of codewords read with that kind of error, added for every read of a load while ``COUNT_EN`` is 1 in the core's copy, and it saturates at 0xFFFF.
 ``COUNT_EN`` is applied where the counts are added, a few cycles after the reads.
@@ -411,7 +416,7 @@ The receiver therefore always captures a whole value, old or new, even when eith
 
 The fabric side sends a copy whenever ``WINDOW`` or ``ENABLE`` has been written, a clear is requested, ``hresetn`` has ended, or the core has been in reset, once the previous handshake has finished.
 The core uses a copy within three cycles after it captures it.
-A core reset sets the copy to the reset values of the registers, and ``col_ready`` stays low after a core reset until a new copy has arrived.
+A core reset sets the copy to the reset values of the registers, and ``col_ready`` stays low after a core reset until a copy has arrived that the fabric side loaded after it saw the reset.
 The core sends the counts again whenever the previous handshake has finished.
 
 Resets
@@ -433,10 +438,11 @@ Resets
 The lengths cover the reset synchronizer and the distribution stages, and one handshake round trip between the clocks, so that the other side has withdrawn its request or acknowledge before the reset ends.
 
 A core reset alone has these effects.
+Cycle 0 is the cycle of ``clk`` in which ``rst_n`` changes, so its closing edge is the first to see the change.
 
 - ``col_ready`` and ``cmt_ready`` fall in the cycle in which ``rst_n`` falls.
 - ``bank_valid``, ``bank_done``, ``lrq_valid``, ``rpl_valid`` and ``rpl_full`` are low from cycle 5 after ``rst_n`` falls until instructions are accepted again. What they show in cycles 1 to 4 carries no meaning, since every neighbour is in reset too.
-- AHB-Lite transfers go on. ``STATUS.CORE_RESET`` reads 1, and ``ERR_COUNT`` answers ERROR. The flag follows the core reset by up to 4 cycles of ``clk`` plus 3 cycles of ``hclk``, and the fabric's copy of the counts reads 0 while it is set.
+- AHB-Lite transfers go on. ``STATUS.CORE_RESET`` reads 1, and ``ERR_COUNT`` answers ERROR. ``STATUS.CORE_RESET``, and the ERROR of a transfer to ``ERR_COUNT``, start no later than 4 cycles of ``clk`` plus 3 cycles of ``hclk`` after ``rst_n`` falls and end no later than 6 cycles of ``clk`` plus 3 cycles of ``hclk`` after it rises, counted to the transfer's address phase. The fabric's copy of the counts reads 0 while the flag is set.
 - After ``rst_n`` rises, ``cmt_ready`` rises within 6 cycles, and ``col_ready`` rises once the copy of ``WINDOW`` and ``ENABLE`` has arrived.
 
 A fabric reset alone has these effects.
