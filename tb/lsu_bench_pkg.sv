@@ -655,6 +655,9 @@ package lsu_bench_pkg;
       longint last;
       longint met;
       bit returned;
+      bit full;
+      bit ended;
+      longint ended_cycle;
       w = f.in.warp;
       if (!f.entry_allowed[e]) begin
         fail($sformatf("%s took entry %0d, allowed %04b (lowest free entry)", describe(f.in), e, f.entry_allowed));
@@ -683,17 +686,36 @@ package lsu_bench_pkg;
 
       entry_pending[w][e] = 1'b1;
       entry_owner[w][e] = f.id;
-      if (warp_full(w)) begin
+
+      // Find whether the store took the last entry, and the first commit after that
+      // The store's entry is learnt only here, so a commit of another entry since the acceptance
+      // freed a full warp unseen. Count that entry as pending when the store took its own, and
+      // let the first such commit end the full period.
+      full = 1'b1;
+      ended = returned;
+      ended_cycle = met;
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != e && !entry_pending[w][other]) begin
+          if (entry_freed[w][other] < f.accepted) begin
+            full = 1'b0;
+          end else if (!ended || entry_freed[w][other] < ended_cycle) begin
+            ended = 1'b1;
+            ended_cycle = entry_freed[w][other];
+          end
+        end
+      end
+
+      if (full) begin
         full_event[w] = EVENT_FULL;
         full_event_cycle[w] = taken;
 
         // Check the full flag since it had to rise
         // The flag may also wait three cycles after the store leaves the input
         // buffer, which is at least five cycles before its first bank output.
-        // A returned entry holds the flag only until the commit that returned it.
+        // A commit that ended the full period holds the flag only until that commit.
         due = taken + 5;
         if (cycle - 2 > due) due = cycle - 2;
-        last = returned && met + 1 < cycle ? met + 1 : cycle;
+        last = ended && ended_cycle + 1 < cycle ? ended_cycle + 1 : cycle;
         for (longint c = due; c < last; c++) begin
           if (c >= history_start && c > cycle - 250 && !full_history[c % 256][w]) begin
             fail($sformatf("rpl_full[%0d] still low in cycle %0d after the acceptance in cycle %0d of %s, which took the last entry (first bank request in cycle %0d, flag high from cycle %0d)",
@@ -701,9 +723,18 @@ package lsu_bench_pkg;
             break;
           end
         end
-        if (returned) begin
+
+        // Check the fall after the commit that ended the full period
+        if (ended) begin
           full_event[w] = EVENT_FREED;
-          full_event_cycle[w] = met;
+          full_event_cycle[w] = ended_cycle;
+          for (longint c = ended_cycle + 6; c < cycle; c++) begin
+            if (c >= history_start && c > cycle - 250 && full_history[c % 256][w]) begin
+              fail($sformatf("rpl_full[%0d] still high in cycle %0d after the commit in cycle %0d, which freed an entry while %s held the last one",
+                             w, c - ended_cycle, ended_cycle, describe(f.in)));
+              break;
+            end
+          end
         end
       end
 
