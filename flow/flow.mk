@@ -79,13 +79,6 @@ SCRIPTS_abstract := abstract.tcl load.tcl
 ROUTE_ROUNDS_lsu_slice := $(or $(ROUTE_ROUNDS),3)
 ROUTE_ROUNDS_lsu_frontend := $(or $(ROUTE_ROUNDS),3)
 ROUTE_ROUNDS_tarland_lsu := $(or $(ROUTE_ROUNDS),5)
-
-# Hold margin of the resize stage's repair, in ps
-# Sign-off's extraction read the front end's input hold paths up to 5 ps
-# worse than the flow's (run signoff-18), so its margin covers that.
-HOLD_MARGIN_lsu_slice := 5
-HOLD_MARGIN_lsu_frontend := 10
-HOLD_MARGIN_tarland_lsu := 5
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 LEF_CELLS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -110,7 +103,7 @@ $(1)_HASH_cts := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_cts_$(1)))
 $(1)_HASH_groute := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_groute)) $$($(1)_SDC),$$($(1)_HASH_cts))
 $(1)_HASH_droute := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_droute)),$$($(1)_HASH_groute) $(THREADS_$(1)) $(ROUTE_ROUNDS_$(1)))
 $(1)_HASH_eco := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_eco)) $$($(1)_SDC),$$($(1)_HASH_droute) $(THREADS_$(1)))
-$(1)_HASH_resize := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_resize)) $$($(1)_SDC),$$($(1)_HASH_eco) $(THREADS_$(1)) $(HOLD_MARGIN_$(1)))
+$(1)_HASH_resize := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_resize)) $$($(1)_SDC),$$($(1)_HASH_eco) $(THREADS_$(1)))
 $(1)_HASH_final := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_final)) $$($(1)_SDC),$$($(1)_HASH_resize))
 $(1)_HASH_gds := $$(call hash,$(FLOW_DIR)/flow.mk,$$($(1)_HASH_final) $$(foreach b,$(2),$$($$(b)_HASH_gds)))
 $(1)_HASH_views := $$(call hash,$$(addprefix $(FLOW_SCRIPTS)/,$(SCRIPTS_views)) $$($(1)_SDC),$$($(1)_HASH_final))
@@ -137,7 +130,7 @@ $(1)_STAMP_early := $$($(1)_STAGE_DIR)/.early.$$($(1)_HASH_early)
 $(1)_ENV := LEVEL=$(1) BUILD_DIR=$$($(1)_STAGE_DIR) FLOW_SCRIPTS=$(FLOW_SCRIPTS) FLOW_HOME=$(FLOW_HOME) \
             NETLIST=$$($(1)_DIR)/synth.v SDC_FILE=$$($(1)_SDC) REVISION=$(REVISION) \
             BLOCKS_DIR=$(BUILD_ROOT)/early PLACE_DENSITY=$(PLACE_DENSITY_$(1)) UNCONSTRAINED_ENDPOINTS=$(UNCONSTRAINED_ENDPOINTS_$(1)) \
-            ROUTE_ROUNDS=$(ROUTE_ROUNDS_$(1)) HOLD_MARGIN=$(HOLD_MARGIN_$(1))
+            ROUTE_ROUNDS=$(ROUTE_ROUNDS_$(1))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-macros $(1)-pins $(1)-pdn $(1)-global $(1)-place $(1)-abstract
 .PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-resize $(1)-final $(1)-gds $(1)-views $(1)-early

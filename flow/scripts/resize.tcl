@@ -58,13 +58,12 @@ if {$level ne "lsu_slice"} {
 
 # Repair hold at both corners, with the delay cells
 # In the slice the broadcast feedthroughs' nets are kept (see the tree
-# stage). The margin is the level's (HOLD_MARGIN in flow.mk).
-set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+# stage).
 unset_dont_use $hold_delay_cells
 if {$level eq "lsu_slice"} {
-  repair_hold_sparing_feedthroughs -hold_margin $hold_margin
+  repair_hold_sparing_feedthroughs -hold_margin 5
 } else {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin 5
 }
 set_dont_use $hold_delay_cells
 set input_cells [input_hold_cells 15.0 100.0 HB1xp67_ASAP7_75t_L]
