@@ -1211,9 +1211,9 @@ module tb_tarland_lsu;
     wait_commits();
   endtask
 
-  // Generic instruction with lanes 0 to 15 in the window, lane i in bank i, and lanes 16 to 31 in lines outside it.
+  // Generic instruction with lanes 0 to first - 1 in the window, lane i in bank i, and the other lanes in lines outside it.
   // Stores use even rows and loads odd rows, so that no load of the stream hits a store and none is replayed.
-  function automatic instr_t window_line_instruction(int w, bit store, int lines);
+  function automatic instr_t window_line_instruction(int w, bit store, int lines, int first);
     logic [47:0] target [LANES];
     logic [29:0] window;
     logic [29:0] outside;
@@ -1225,7 +1225,7 @@ module tb_tarland_lsu;
     line_row[0] = 11'(bench.random_word());
     line_row[1] = line_row[0] ^ 11'(bench.random_range(1, 2047));
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane < 16) target[lane] = bench.window_address(window, lane, row);
+      if (lane < first) target[lane] = bench.window_address(window, lane, row);
       else target[lane] = {outside, line_row[lane % lines], 5'(bench.random_word()), 2'b0};
     end
     return bench.build(w, store, SPACE_GENERIC, '1, target);
@@ -1236,6 +1236,7 @@ module tb_tarland_lsu;
     int start;
     int per_warp;
     int span;
+    int first;
     real rate;
     per_warp = 10;
     bench.stretch_first = -1;
@@ -1243,7 +1244,11 @@ module tb_tarland_lsu;
     bench.stretch_count = 0;
     $display("[%0d] generic stream with lane 0 in the window and %0d line requests per instruction", bench.cycle, lines);
     for (int i = 0; i < per_warp; i++) begin
-      for (int w = 0; w < WARPS; w++) bench.send(window_line_instruction(w, (i + w) % 3 == 0, lines));
+      for (int w = 0; w < WARPS; w++) begin
+        // Move the lowest global lane over 1 to 31 in the one-line stream, so that the coalescer starts on every lane
+        first = lines == 1 ? 1 + (i * WARPS + w) % (LANES - 1) : 16;
+        bench.send(window_line_instruction(w, (i + w) % 3 == 0, lines, first));
+      end
     end
 
     // Measure from the third round of warps to the seventh
