@@ -83,11 +83,11 @@ The rows start 0.54 um above the south edge, because pdngen drops every via of a
      - 179.496
      - 166
    * - ``lsu_frontend``
-     - 38,275
-     - 4,778.3
+     - 39,338
+     - 4,867.5
      - 0
-     - 47.8%
-     - 106.488
+     - 48.0%
+     - 108.216
      - 75
 
 The front end's width must also carry the collector's 1,147 signal pins on its north edge.
@@ -96,9 +96,9 @@ The front end's area includes 1,879 gates that drive nothing, which keep attribu
 The west region is sized for the top's own logic at 50% of its area over the outline height, with each flop counted at its scan flop's area (1,906.5 um2 against 1,703.3 um2 synthesized).
 Sized on the plain flops it was 31.536 um, the swapped logic filled 67% of it against global placement's 60% target, and global placement diverged (``GPL-0305``, run flow-4).
 The east region holds only the line-request stage and keeps 12 um.
-The slice's counts are those of the floorplan stage of run flow-14 and the front end's those of run flow-11: the slice's RTL has the serializer restructured after freeze (runs/serializer-1.rst), with a clock gate per share of its lanes since run flow-13, and the FIFO's slot gates enabled from registers since run flow-14, which make it 3.888 um wider than the frozen serializer's 175.608 um (180.360 um in runs flow-11 and flow-12, 179.928 um in run flow-13), and the front end's RTL is that of commit ``8c43c43``; the first synthesis of each level is in ``runs/synth-1.rst``.
+The slice's counts are those of the floorplan stage of runs flow-14 and flow-15 and the front end's those of run flow-15: the slice's RTL has the serializer restructured after freeze (runs/serializer-1.rst), with a clock gate per share of its lanes since run flow-13, and the FIFO's slot gates enabled from registers since run flow-14, which make it 3.888 um wider than the frozen serializer's 175.608 um (180.360 um in runs flow-11 and flow-12, 179.928 um in run flow-13), and the front end's RTL is that of commit ``5ff2d33``, whose coalescer finds its starting lane itself (1,063 cells more than at ``8c43c43``); the first synthesis of each level is in ``runs/synth-1.rst``.
 Synthesis maps the whole slice at once, so a small change moves its area: one form of the FIFO's full test gave 4.5% more cell area and a 184.248 um slice, over the die-area goal (runs/flow-14.rst).
-The top's outline follows: 35.424 um of west region, four slices, the front end, four channels of 10.152 um and the 12 um east region give 912.546 x 108.840 um (8.38:1, 99,322 um2, within the 100,000 um2 goal) in run flow-14; it was 914.274 um wide in run flow-13, 916.002 um in runs flow-11 and flow-12, and 896.994 um in run flow-10, built on the frozen serializer's slice.
+The top's outline follows: 35.424 um of west region, four slices, the front end, four channels of 10.152 um and the 12 um east region give 914.274 x 108.840 um (8.40:1, 99,510 um2, within the 100,000 um2 goal) in run flow-15; it was 912.546 um wide in run flow-14, 914.274 um in run flow-13, 916.002 um in runs flow-11 and flow-12, and 896.994 um in run flow-10, built on the frozen serializer's slice.
 
 Slice
 -----

@@ -9,7 +9,7 @@ What each port does from cycle to cycle is specified in *Tarland-LSU interface*.
 
 The block is not signed off yet.
 Each figure on this page names the run or document that it comes from, and a figure that no run has measured is marked as not run.
-The outline, pin places and clock figures below were read from runs flow-4 and revb-grid-2. The base has since been rebuilt at 912.546 x 108.840 um (run flow-14), with the partitions' widths of that run, and the figures of this page have not yet been read again from its final databases (see `Open items`_).
+The outline, pin places and clock figures below were read from runs flow-4 and revb-grid-2. The base has since been rebuilt at 914.274 x 108.840 um (run flow-15), with the partitions' widths of that run, and the figures of this page have not yet been read again from its final databases (see `Open items`_).
 
 Outline
 -------
@@ -503,7 +503,7 @@ Open items
 
    * - Open item
      - What it means for you
-   * - The outline, pin tables, insertion delay and scan figures of this page come from runs flow-4 and revb-grid-2. The base is now 912.546 x 108.840 um (8.38:1) with a 179.496 um slice (run flow-14), and its pins have not been tabulated again from that top's final database.
+   * - The outline, pin tables, insertion delay and scan figures of this page come from runs flow-4 and revb-grid-2. The base is now 914.274 x 108.840 um (8.40:1) with a 179.496 um slice and a 108.216 um front end (run flow-15), and its pins have not been tabulated again from that top's final database.
      - The outline and pin places on this page can still change; ``make`` writes the pin table of the current build into ``build/handoff/base``.
    * - The top misses setup by 0.085 ns at SS on one path from the front end through slice 2's broadcast feedthrough into slice 3, and hold by 0.0042 ns at FF from the ``col_valid`` port into the front end; 3 pins of its east region are over the slew limit (0.330 ns at most) (run signoff-16, a sign-off with ``--only``).
      - The hold miss lies at one of your ``col_`` inputs, inside the block; the other misses lie inside the block. Your port budgets are unchanged.

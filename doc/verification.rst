@@ -68,7 +68,7 @@ The last column gives the findings of the design review that each run covers, nu
      - What it checks
      - Finding
    * - ``+test=workload``
-     - 48 warps of mixed shared, global, generic and reserved traffic, then six warps with slow commits and many replays, then 1,600 conflict-free all-shared 32-bank instructions. The stretch gives ``FIGURE instructions_per_cycle``, ``FIGURE bank_requests_per_cycle`` and ``FIGURE first_request_cycles``. Last, generic loads and stores over 48 warps with lanes 0 to 15 in the window (one group in each slice) and lanes 16 to 31 in one line outside it must be accepted at exactly one per cycle, and with two lines at exactly one per two cycles.
+     - 48 warps of mixed shared, global, generic and reserved traffic, then six warps with slow commits and many replays, then 1,600 conflict-free all-shared 32-bank instructions. The stretch gives ``FIGURE instructions_per_cycle``, ``FIGURE bank_requests_per_cycle`` and ``FIGURE first_request_cycles``. Last, generic loads and stores over 48 warps, each with lanes 0 to k-1 in the window (lane i in bank i, so one group in each slice) and lanes k to 31 in one line outside it, with k taking every value from 1 to 31 in turn, must be accepted at exactly one per cycle, and with lanes 16 to 31 in two lines at exactly one per two cycles.
      - 2
    * - ``+test=conflicts``
      - Conflicts from 1-way to 32-way, lanes sharing a word, row sets of one, two and three groups, an empty row set that clears an entry, back-to-back fully divergent global loads and stores, fully divergent loads of all 48 warps at once, slice 2 backed up by conflicts while the other slices stream, the lowest active lane at every position, and every row bit of every entry and bank both set and clear.

@@ -177,3 +177,11 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 176,revb-flow-1,lsu_frontend,placement (revision B),0.004,0.000,-0.049,0,,33836,4877.9
 177,revb-flow-1,lsu_frontend,ECO stage (revision B; stopped in the resize stage),-0.056,-0.414,0.001,743,990,,
 178,revb-flow-1,lsu_slice,placement (revision B; stopped),-0.045,-1.158,-0.005,1882,,35945,5538.8
+179,flow-15,lsu_frontend,global route after the tree (coalescer key by a select tree; stopped in detailed route),-0.077,-51.008,-0.006,,,,
+180,flow-15,lsu_frontend,placement (coalescer starting at the lowest global lane),0.000,0.000,-0.049,0,,35453,4968.4
+181,flow-15,lsu_frontend,global route after the tree,-0.023,-1.038,0.001,0,,,
+182,flow-15,lsu_frontend,ECO and resize stages and final,0.022,0.000,0.003,3,0,39894,
+183,flow-15,lsu_frontend,resize stage with a 10 ps hold margin (first routing pass; stopped),-0.020,-0.119,0.006,,0,,
+184,flow-15,lsu_slice,placement (inputs of flow-14),-0.046,-1.324,-0.006,121,,35959,5534.8
+185,flow-15,lsu_slice,ECO and resize stages and final (as flow-14),-0.094,-14.604,-0.005,359,0,41844,
+186,flow-15,tarland_lsu,placement (register copy withdrawn in a core reset),-0.027,-0.789,-0.041,0,,16712,2857.8
