@@ -138,7 +138,7 @@ The top was built from synthesis: its floorplan and placement on the partitions'
      - -0.352 ns (TNS -23.132 ns) and 106 slew misses on the routed block; 12 far-sink buffers, 32 input hold cells, 986 cells added and 354 resized; full global route overflow 0; first pass 1 violation, -0.090 ns (TNS -1.855 ns), hold -0.037 ns at SS and -0.066 ns at FF, 17 slew misses
    * - Resize stage
      - 66 cells added or resized, 191 nets routed again; -0.085 ns, hold +0.000 ns at FF, 3 slew misses
-     - 177 cells added and 43 resized, 913 nets routed again; not finished at the commit of this record
+     - 177 cells added and 43 resized, 913 nets routed again; first pass 1 violation, -0.023 ns (TNS -0.327 ns), hold +0.015 ns at SS and +0.004 ns at FF, 8 slew misses; the second and third passes not finished at the commit of this record
    * - Final
      - -0.085 ns, TNS -0.085 ns, hold +0.000 ns, 18,714 cells (164 SLVT), 0 routing violations
      - not reached at the commit of this record
@@ -150,7 +150,7 @@ Hold repair put up to eleven HB4xp67 cells on such a relay's output, which also 
 The extra cells are what overflowed the global route after the tree.
 What made the hangs swing from round to round in this run and not in flow-14 was not traced; the inputs that changed are the front end's views (its clock pin at 739 ps at SS after the tree) and the outline, 1.728 um wider.
 
-The top's resize stage was still routing when this record was committed, so the top has no final database, GDS, own checks or sign-off in this run yet; ``make -f flow/flow.mk UNCONSTRAINED_ENDPOINTS_tarland_lsu=report tarland_lsu-gds`` finishes it from the committed files.
+The top's resize stage was in its second routing pass when this record was committed, so the top has no final database, GDS, own checks or sign-off in this run yet; ``make -f flow/flow.mk UNCONSTRAINED_ENDPOINTS_tarland_lsu=report tarland_lsu-gds`` finishes it from the committed files.
 
 Scripts and stage keys
 ----------------------

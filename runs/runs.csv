@@ -186,3 +186,4 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 185,flow-15,lsu_slice,ECO and resize stages and final (as flow-14),-0.094,-14.604,-0.005,359,0,41844,
 186,flow-15,tarland_lsu,placement (register copy withdrawn in a core reset),-0.027,-0.789,-0.041,0,,16712,2857.8
 187,flow-15,tarland_lsu,ECO stage (third routing pass; resize stage not finished),-0.090,-1.855,-0.066,0,1,,
+188,flow-15,tarland_lsu,resize stage (first routing pass; later passes not finished),-0.023,-0.327,0.004,,1,,

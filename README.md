@@ -18,13 +18,13 @@ The slice's inputs are those of run flow-14, and flow-15 repeated that run at ev
 
 - **Front end**: the coalescer now starts at the lowest global lane, so a generic stream whose lowest active lane is shared runs at one instruction per cycle. Setup passes (+0.0068 ns on its outputs, +0.0245 ns inside), and so do port-register skew (23.7 ps), clock slew (43.0 ps), IR (0.32%, an estimate), drc, lvs, bench, mutants and equivalence. Still open: hold -0.0019 ns at FF from `col_base[18]` to the input buffer, where the flow's own extraction read +0.003 ns, and its recorded figures (synthesized cells and power moved with the RTL, and a run that does not pass is not recorded).
 - **Slice**: unchanged since run flow-14. Its port-register skew passes (50.8 ps against 55.6), with clock slew, IR, drc, lvs, bench, mutants and equivalence. Still open: setup -0.094 ns on the serializer's loop and on the decode stage's compare into the hazard registers, -0.061 ns on 19 feedthrough outputs, hold -0.016 ns at FF on 10 FIFO words behind the bc_in ports, and 31 slew pins that the resize stage's routing pass left.
-- **Top**: the register copy to the core is withdrawn while the core is in reset, so after a core reset the core takes only a copy loaded after that reset. Its rebuild in run flow-15 is worse than flow-14's and was not finished at this commit: its tree stage clocked the strip's config-pipe and completion-relay registers up to 214 ps after the registers' mean, hold repair added 2,478 buffers, global route after the tree overflowed (661), and after its ECO stage it reads -0.090 ns of setup, hold -0.066 ns at FF, 17 slew misses and 1 routing violation. Its resize, final and GDS stages were still running, and it has no sign-off run on flow-15; its last partial sign-off is run signoff-16, on flow-14's top.
+- **Top**: the register copy to the core is withdrawn while the core is in reset, so after a core reset the core takes only a copy loaded after that reset. Its rebuild in run flow-15 is worse than flow-14's and was not finished at this commit: its tree stage clocked the strip's config-pipe and completion-relay registers up to 214 ps after the registers' mean, hold repair added 2,478 buffers, global route after the tree overflowed (661), after its ECO stage it read -0.090 ns of setup and hold -0.066 ns at FF, and after its resize stage's first routing pass -0.023 ns (TNS -0.327 ns), hold +0.004 ns at FF, 8 slew misses and 1 routing violation. Its resize stage's last passes, final and GDS stages were still running, and it has no sign-off run on flow-15; its last partial sign-off is run signoff-16, on flow-14's top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | `lsu_frontend` +0.0068 ns in sign-off; `lsu_slice` -0.094 ns in sign-off (open); top -0.090 ns after flow-15's ECO stage, not signed off (-0.085 ns in signoff-16 on flow-14's top) (open) | signoff-18; signoff-15; flow-15 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | `lsu_frontend` +0.0068 ns in sign-off; `lsu_slice` -0.094 ns in sign-off (open); top -0.023 ns after flow-15's first resize routing pass, not signed off (-0.085 ns in signoff-16 on flow-14's top) (open) | signoff-18; signoff-15; flow-15 |
 | Placed slack within 5% of the period | WNS >= -0.055 ns | `lsu_frontend` 0.000 ns, `lsu_slice` -0.046 ns, `tarland_lsu` -0.027 ns | flow-15 |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | `lsu_frontend` -0.0019 ns at FF (open); `lsu_slice` -0.016 ns at FF (open); top -0.066 ns at FF after flow-15's ECO stage (open) | signoff-18; signoff-15; flow-15 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | `lsu_frontend` -0.0019 ns at FF (open); `lsu_slice` -0.016 ns at FF (open); top +0.004 ns at FF on the flow's own extraction after flow-15's first resize routing pass, not signed off (open) | signoff-18; signoff-15; flow-15 |
 | Instructions per cycle, conflict-free | >= 1.0 | 1.000 on the all-shared stretch, and exactly 1.000 on the generic stream with one line request per instruction | bench `test=workload` |
 | Bank requests per cycle, conflict-free | >= 32 | 32.0 | bench `test=workload` |
 | Acceptance to first bank request | <= 8 cycles | 7 | bench `test=workload`, sign-off goal |
@@ -34,7 +34,7 @@ The slice's inputs are those of run flow-14, and flow-15 repeated that run at ev
 | Outline | about 8:1 | 914.274 x 108.840 um, 8.40:1 (the slice is 179.496 um wide, the front end 108.216 um) | flow-15 floorplans |
 | Die area | top <= 100,000 um2, slice <= 17,100, front end <= 10,250 | top 99,510, slice 16,930, front end 10,207 um2 | flow-15 floorplan; signoff-15; signoff-18 |
 | Global route overflow | none | `lsu_frontend` 0 after the tree and 3 in the ECO stage's global route (open); top 661 after the tree and 0 in the ECO stage's (open); `lsu_slice` 276 after the tree and 359 in the ECO stage's (open) | flow-15 |
-| Detailed routing violations | none | 0 in the slice and the front end after the resize stage, and sign-off's routing check passes on both; the top 1 after its ECO stage (open) | flow-15; signoff-15; signoff-18 |
+| Detailed routing violations | none | 0 in the slice and the front end after the resize stage, and sign-off's routing check passes on both; the top 1 after its resize stage's first pass (open) | flow-15; signoff-15; signoff-18 |
 | Static IR drop | <= 2% (partitions), 1% (top) | `lsu_slice` 0.41% VDD, 0.40% VSS; `lsu_frontend` 0.32% and 0.32% (estimates, typical-only SRAM model); the top's not measured on flow-15 (0.59% in signoff-16) | signoff-15; signoff-18; signoff-16 |
 | Channels between partitions | <= 12 um | 10.152 um | floorplan |
 | Full scan | every flop | every chain shifts through in simulation on the final netlists (`scan_shift.sh`): the slice's 2 chains and the front end's 2 (flow-15), the top's 12 (flow-14) | flow-15; flow-14 |
@@ -66,7 +66,7 @@ Open (each with its figure in signoff/pending or runs/):
 - The slice's timing, run signoff-15: setup -0.094 ns on the serializer's loop (`u_serializer.fresh[1]` to the FIFO's head pointers), whose shares' gated registers were clocked 44 ps after those pointers on the tree stage's estimate, and -0.093 ns from the decode stage's compare into `u_hazard.bank_lanes`, behind a NOR2x1 on a long wire at 0.386 ns of slew; output setup -0.061 ns on 19 feedthroughs; hold -0.016 ns at FF on 10 FIFO words from bc_in ports, whose gated clocks come 66 ps after the input delays' reference register. Repeaters in the channels between the SRAMs were tried for the feedthroughs and overflowed the global route (1,138), runs/flow-13.rst. Its sign-off figures are not recorded.
 - The slice's slew: 31 pins over the limit, up to 0.497 ns, on nets that the resize stage's routing pass changed after its repair, which no later stage repairs (run signoff-15).
 - The slice's congestion: 276 overflow after the tree and 359 in the ECO stage's global route (runs flow-14 and flow-15); its routing ends clean nonetheless.
-- The top: its flow-15 rebuild, unfinished at this commit, reads -0.090 ns of setup, hold -0.066 ns at FF, 17 slew misses and 1 routing violation after its ECO stage. Its tree stage's hangs swung from round to round (worst miss +294, +108, +57, -59, +115 ps and on) and clocked the strip's config-pipe and completion-relay registers up to 214 ps late; hold repair then put 2,478 buffers on 3,178 endpoints, some in chains of eleven on relay outputs that also drive the completion logic (runs/flow-15.rst). Run signoff-16 on flow-14's top read -0.085 ns of setup, hold -0.0042 ns at FF and 3 slew pins. Its sign-off has run only with `--only` and drc alone since signoff-1, and `levels` fails while the slice does.
+- The top: its flow-15 rebuild, unfinished at this commit, read -0.090 ns of setup and hold -0.066 ns at FF after its ECO stage, and -0.023 ns, hold +0.004 ns at FF, 8 slew misses and 1 routing violation after its resize stage's first routing pass. Its tree stage's hangs swung from round to round (worst miss +294, +108, +57, -59, +115 ps and on) and clocked the strip's config-pipe and completion-relay registers up to 214 ps late; hold repair then put 2,478 buffers on 3,178 endpoints, some in chains of eleven on relay outputs that also drive the completion logic (runs/flow-15.rst). Run signoff-16 on flow-14's top read -0.085 ns of setup, hold -0.0042 ns at FF and 3 slew pins. Its sign-off has run only with `--only` and drc alone since signoff-1, and `levels` fails while the slice does.
 - Revision B: its front end (106.488 x 81.360 um, 55.5%) places and builds its tree cleanly, but overflows the ECO stage's global route (743) and keeps 990 routing violations; its slice (179.496 x 81.360 um, 52.5%) places legally with a five-round overflow estimate of 1,882 in the southern band, which is 34.5 um high against the base's 47.5 um, and was stopped there; its top has not been built on these partitions (run revb-flow-1, on the RTL before the coalescer's change). Earlier, revision B ran through the power grid with its top on stand-in views, and no top pin is displaced against the base (run revb-grid-2). The integration notes' outline and pin figures are still those of runs flow-4 and revb-grid-2.
 
 ## Running it
