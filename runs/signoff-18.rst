@@ -48,7 +48,7 @@ Every other check passes: equivalence of the netlist against the RTL, bench, cov
      - 39,338 cells, 10,207 um2
    * - Mutants
      - 30 of 30, 18 of 20
-     - 29 of 30, 18 of 20: the survivor in the draw of all is the starting lane's find-first with ``below0[29]`` stuck at 1, which costs a cycle only when the lowest global lane is 29 to 31. FE_MUTANT_AFTER
+     - 29 of 30, 18 of 20: the survivor in the draw of all is the starting lane's find-first with ``below0[29]`` stuck at 1, which costs a cycle only when the lowest global lane is 29 to 31. With the bench of ``423b3c3``, whose one-line stream moves the lowest global lane over every position, ``signoff run signoff/lsu_frontend.toml --only design,bench,coverage,mutants,gatesim`` catches it: 30 of 30 and 18 of 20; the control draw's two survivors (the skid's head load and the line-request gate's reset term) lie in code that this change did not touch.
    * - Coverage
      - passes
      - lines 100% (143 of 143), branches 98.7% (77 of 78; ``rtl/lsu_frontend_pending.v:88``, the else of a condition)
