@@ -88,6 +88,34 @@ foreach sink [concat $strip $east] {
 }
 puts "cts: [expr {[llength $strip] + [llength $east]}] registers outside the west region taken off the tree, in [llength $clusters] strip and [llength $east_clusters] east clusters"
 
+# Take the clock gates outside the west region off the clock net
+# In run flow-15 the placer put the 32 gates of u_completion's order
+# queue, 11 registers each, in the strip 200 to 380 um from the clock
+# pin, and the tree builder reached them with an H-tree over that span.
+# The west region's registers then came about 630 ps after the pin
+# before the root's chain (13 delay buffers, where flow-14 needed 25),
+# the hangs that tapped the tree's long branches loaded the way to those
+# gates, and ten rounds of hangs swung from +294 to -59 ps and ended 89 ps
+# off. Such gates are hung below in groups, like the clusters, each group
+# ahead of the registers' mean by its gates' own delay to their
+# registers. Their gated nets get no tree: a gate drives its registers
+# directly.
+set far_gates [list]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x > $west} {
+    lappend far_gates $iterm
+  }
+}
+foreach iterm $far_gates {
+  $iterm disconnect
+}
+puts "cts: [llength $far_gates] clock gates outside the west region taken off the tree"
+
 # Build the tree of the west region's registers and gates
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
 set_placement_padding -global -left 0 -right 0
@@ -243,6 +271,23 @@ foreach cluster $clusters {
   incr index
 }
 
+# The far clock gates, in groups of at most 40 um a side
+# A gate's delay to its registers, without a tree below it, read 61 to
+# 84 ps at the slow corner and 34 to 44 ps at the fast one on run
+# flow-15's tree (the order queue's ICGx2 driving its 11 registers at the
+# slew that the tree gave the gate). The groups are hung first at the
+# middle of those figures and again below at their own measured delay.
+set gate_offset_guess {slow 70.0 fast 38.0}
+set gate_groups [dict create]
+set index 0
+foreach group [group_by_box $far_gates [expr {round(40.0 * $dbu)}]] {
+  set sites [lmap iterm $group {lassign [[$iterm getInst] getLocation] x y; list $x $y $iterm}]
+  lassign [cluster_centre $sites] bx by
+  dict set gate_groups clock_gates$index $group
+  lappend hangs [list clock_gates$index $group $gate_offset_guess $bx $by]
+  incr index
+}
+
 # Give each east cluster a buffer at its centre
 # The east clusters share one hang on the buffers' inputs, so that a
 # single trunk crosses the die. With a chain of its own each, the routed
@@ -341,11 +386,100 @@ set misses [hang_on_tree_corners clk $hangs $taps BUFx12_ASAP7_75t_L {slow 30.0 
 # later against the registers' mean than at the slow corner, at 50 um
 # 45 ps.
 lappend misses {*}[hang_on_tree_corners clk [list $east_hang] $taps BUFx12_ASAP7_75t_L {slow 30.0 fast 15.0} 20.0 1000.0 $lane 50.0 BUFx12_ASAP7_75t_L]
+
+# Hang the gate groups again at their measured delay
+# Each group's delay is the mean, over its gates, of the gated registers'
+# mean arrival less the gate's own, at each corner. A group whose delay
+# is more than 5 ps off the guess at a corner is taken off the tree with
+# its buffer and repeaters and hung again with that delay.
+proc gate_group_delay {group} {
+  set sums [dict create]
+  foreach iterm $group {
+    set gate [$iterm getInst]
+    set gate_latency [corner_latency "[$gate getName]/CLK"]
+    set registers [gated_registers $gate]
+    dict for {corner value} $gate_latency {
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr {$sum + [dict get [corner_latency "[$register getName]/CLK"] $corner]}]
+      }
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $sum / [llength $registers] - $value}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / [llength $group]}}]
+}
+proc unhang {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst ${name}_clkbuf]
+  set net [$block findNet ${name}_clk]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+    }
+  }
+  set repeaters [list]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${name}_repeater\[0-9\]+\$" [$inst getName]]} {
+      lappend repeaters $inst
+    }
+  }
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  remove_repeaters $repeaters
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set rehang [list]
+dict for {name group} $gate_groups {
+  set delay [gate_group_delay $group]
+  set off 0
+  dict for {corner value} $delay {
+    if {abs($value - [dict get $gate_offset_guess $corner]) > 5.0} {
+      set off 1
+    }
+  }
+  puts "cts: $name, [llength $group] gates, delay to their registers [dict map {c v} $delay {format %.0f $v}] ps"
+  if {$off} {
+    unhang $name
+    set sites [lmap iterm $group {lassign [[$iterm getInst] getLocation] x y; list $x $y $iterm}]
+    lassign [cluster_centre $sites] bx by
+    lappend rehang [list $name $group $delay $bx $by]
+  }
+}
+if {[llength $rehang] > 0} {
+  lappend misses {*}[hang_on_tree_corners clk $rehang $taps BUFx12_ASAP7_75t_L {slow 30.0 fast 15.0} 20.0 1000.0 $lane 100.0 BUFx12_ASAP7_75t_L]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {name group} $gate_groups {
+    puts "cts: $name hung again, delay to their registers [dict map {c v} [gate_group_delay $group] {format %.0f $v}] ps"
+  }
+}
+set means [register_means clk]
+set last_misses [dict create]
 foreach entry $misses {
-  lassign $entry name miss
-  if {$name in [concat [lmap inst $partitions {$inst getName}] clock_east]} {
+  dict set last_misses {*}$entry
+}
+dict for {name miss} $last_misses {
+  if {$name in [concat [lmap inst $partitions {$inst getName}] clock_east [dict keys $gate_groups]]} {
     puts "cts: $name misses its targets by [dict map {c v} $miss {format %+.0f $v}] ps"
   }
+}
+dict for {name group} $gate_groups {
+  set registers [concat {*}[lmap iterm $group {gated_registers [$iterm getInst]}]]
+  set sums [dict create]
+  foreach register $registers {
+    dict for {corner value} [corner_latency "[$register getName]/CLK"] {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $value}]
+    }
+  }
+  puts "cts: $name's registers [dict map {c v} $sums {format %+.0f [expr {$v / [llength $registers] - [dict get $means $c]}]}] ps from the registers' mean"
 }
 
 # Spread the hangs' repeaters over five rows of the strip
