@@ -56,6 +56,56 @@ if {$level ne "lsu_slice"} {
   puts "resize: setup repair done"
 }
 
+# Give input paths behind a port's own delay cell 15 ps of hold too
+# input_hold_cells (clock_hang.tcl) passes over every path that has a
+# delay cell on it, and so over the collector ports whose own buffer the
+# tree stage makes an HB4xp67 (the buffer keeps the name input<n> that
+# buffer_ports gave it). In run signoff-18 the front end's col_base[18]
+# to u_skid.slot1[1106], whose only delay cell is that buffer, missed
+# hold by 1.9 ps at FF, where the flow's final database read +4.7 ps.
+# Here a path counts as repaired only with a delay cell other than a
+# port buffer or a collector delay cell, and the endpoint gets the same
+# cell as input_hold_cells gives, named as it names them, where the given
+# setup slack remains.
+proc port_buffer_hold_cells {margin min_setup cell} {
+  set block [ord::get_db_block]
+  set endpoints [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set repaired 0
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port]} {
+        continue
+      }
+      set point_cell [get_cells -of_objects $point_pin]
+      if {[string match HB* [get_property $point_cell ref_name]]
+          && ![regexp {^(input[0-9]+|collector_delay_.*)$} [get_full_name $point_cell]]} {
+        set repaired 1
+        break
+      }
+    }
+    if {!$repaired} {
+      set pin [get_property $path endpoint]
+      dict set endpoints [get_full_name $pin] $pin
+    }
+  }
+  set given [list]
+  set index 0
+  dict for {name pin} $endpoints {
+    if {[get_property $pin slack_max] <= $min_setup} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    while {[$block findInst input_hold_$index] ne "NULL"} {
+      incr index
+    }
+    buffer_loads $cell input_hold_$index input_hold_net_$index [list $iterm]
+    incr index
+    lappend given $name
+  }
+  return $given
+}
+
 # Repair hold at both corners, with the delay cells
 # In the slice the broadcast feedthroughs' nets are kept (see the tree
 # stage).
@@ -67,7 +117,8 @@ if {$level eq "lsu_slice"} {
 }
 set_dont_use $hold_delay_cells
 set input_cells [input_hold_cells 15.0 100.0 HB1xp67_ASAP7_75t_L]
-puts "resize: hold repair done, [llength $input_cells] input endpoints given a delay cell"
+set port_cells [port_buffer_hold_cells 15.0 100.0 HB1xp67_ASAP7_75t_L]
+puts "resize: hold repair done, [llength $input_cells] input endpoints given a delay cell, [llength $port_cells] more behind a port's delay cell"
 
 lassign [count_changes $block] added resized removed
 puts "resize: $added cells added, $resized resized, $removed removed"
