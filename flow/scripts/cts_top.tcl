@@ -98,8 +98,7 @@ puts "cts: [expr {[llength $strip] + [llength $east]}] registers outside the wes
 # gates, and ten rounds of hangs swung from +294 to -59 ps and ended 89 ps
 # off. Such gates are hung below in groups, like the clusters, each group
 # ahead of the registers' mean by its gates' own delay to their
-# registers. Their gated nets get no tree: a gate drives its registers
-# directly.
+# registers.
 set far_gates [list]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -115,6 +114,20 @@ foreach iterm $far_gates {
   $iterm disconnect
 }
 puts "cts: [llength $far_gates] clock gates outside the west region taken off the tree"
+
+# Give each far gate a buffer in front of its registers
+# The tree builder no longer sees these gated nets, and an ICGx2 driving
+# its 11 registers directly read over 55 ps of clock slew at SS once
+# routed, so that the ECO stage gave all 32 gated nets 41 buffers after
+# the tree had been balanced (trial of this run). The BUFx12 stands in for
+# the one that the tree builder put below each gate in run flow-15.
+set index 0
+foreach iterm $far_gates {
+  set gate [$iterm getInst]
+  set loads [loads_except [[$gate findITerm GCLK] getNet] [list $gate]]
+  buffer_loads BUFx12_ASAP7_75t_L clock_gate_buffer$index clock_gate_buffer${index}_clk $loads
+  incr index
+}
 
 # Build the tree of the west region's registers and gates
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
@@ -272,12 +285,11 @@ foreach cluster $clusters {
 }
 
 # The far clock gates, in groups of at most 40 um a side
-# A gate's delay to its registers, without a tree below it, read 61 to
-# 84 ps at the slow corner and 34 to 44 ps at the fast one on run
-# flow-15's tree (the order queue's ICGx2 driving its 11 registers at the
-# slew that the tree gave the gate). The groups are hung first at the
-# middle of those figures and again below at their own measured delay.
-set gate_offset_guess {slow 70.0 fast 38.0}
+# A gate's delay to its registers through its BUFx12 read 69 to 82 ps at
+# the slow corner and 40 to 49 ps at the fast one on run flow-15's tree.
+# The groups are hung first at about the middle of those figures and
+# again below at their own measured delay.
+set gate_offset_guess {slow 77.0 fast 45.0}
 set gate_groups [dict create]
 set index 0
 foreach group [group_by_box $far_gates [expr {round(40.0 * $dbu)}]] {
