@@ -2,18 +2,18 @@ name,figure,value
 lsu_frontend-base,bench_bank_requests_per_cycle,32
 lsu_frontend-base,bench_first_request_cycles,7
 lsu_frontend-base,bench_instructions_per_cycle,1
-lsu_frontend-base,cell_area_um2,5513.47
-lsu_frontend-base,core_area_um2,9976.86
-lsu_frontend-base,die_area_um2,10043.9
+lsu_frontend-base,cell_area_um2,5588.82
+lsu_frontend-base,core_area_um2,10138.8
+lsu_frontend-base,die_area_um2,10206.9
 lsu_frontend-base,excepted_endpoints,0
 lsu_frontend-base,exceptions,1
-lsu_frontend-base,hold_slack_ns,0.003547
+lsu_frontend-base,hold_slack_ns,0.001699
 lsu_frontend-base,period_ns,1.111
-lsu_frontend-base,power_mw,14.9125
-lsu_frontend-base,setup_slack_ns,0.00486
-lsu_frontend-base,synth_cells,38275
-lsu_frontend-base,timed_endpoints,29269
-lsu_frontend-base,wire_length_um,325171
+lsu_frontend-base,power_mw,15.7624
+lsu_frontend-base,setup_slack_ns,0.006878
+lsu_frontend-base,synth_cells,39338
+lsu_frontend-base,timed_endpoints,29264
+lsu_frontend-base,wire_length_um,330954
 lsu_slice-base,bench_bank_requests_per_cycle,32
 lsu_slice-base,bench_first_request_cycles,7
 lsu_slice-base,bench_instructions_per_cycle,1
