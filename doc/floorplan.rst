@@ -419,11 +419,13 @@ With tree nets up to 300 um away the SRAMs had landed 11 to 49 ps from the targe
 The partitions' insertion delay is what the top allows for when it hangs each partition (below), so the partitions' trees need no latency target of their own beyond a small spread.
 
 The top has a tree script of its own, ``flow/scripts/cts_top.tcl``.
-It takes the partitions and the 848 registers outside the west region off the clock net, and the tree builder then builds the tree of the west region's registers and clock gates only.
+It takes the partitions, the 854 registers and the 32 clock gates outside the west region off the clock net, and the tree builder then builds the tree of the west region's registers and clock gates only.
 With the strip's relay stages and the east region on the tree, its root lay in the middle of the die, the west region's free registers were reached over about 800 um of wire and the gates through 20 delay buffers, and the two were 120 ps apart at SS and 160 ps at FF.
-A chain of BUFx12 between the clock pin and that tree then delays every west register alike, until the registers lie as late as the farthest hang needs (797 ps at SS for slice 3, 28 buffers).
+The placer puts the order queue's clock gates in the strip, 200 to 380 um from the clock pin, and with them on the tree the builder stretched it over that span, and the hangs that tapped its long branches moved those gates' registers from round to round (run flow-15).
+A chain of BUFx12 between the clock pin and that tree then delays every west register alike, until the registers lie as late as the farthest hang needs (913 ps at SS for slice 3, 32 buffers in run flow-16).
 
-Each partition, and each cluster of at most 24 far registers, gets a BUFx12 of its own, hung on the chain or on the west tree.
+Each partition, each cluster of at most 24 far registers and each group of far clock gates within 40 um gets a BUFx12 of its own, hung on the chain or on the west tree.
+A far gate drives its registers through a BUFx12 of its own, as the tree builder would give it, and its group is hung ahead of the registers' mean by the gates' delay to their registers, which the script measures after a first hang and then hangs the group again with (68 to 95 ps at SS in run flow-16).
 The target at each corner is the registers' mean latency at that corner less the partition's insertion delay there (the mean of the first entries of the minimum and maximum clock-tree paths in its view for that corner), and the choice minimises the worse of the two corners' misses.
 A way longer than 100 um gets a BUFx12 repeater every 100 um, the first one at the tree net, along the middle of the strip, so the reach is the whole die.
 The hangs load the tree, so the script measures the mean and every hang again for up to ten rounds.
@@ -436,21 +438,24 @@ The hangs load the tree, so the script measures the mean and every hang again fo
      - Miss at FF (ps)
    * - ``u_frontend``
      - -12
-     - +18
+     - +19
    * - ``u_slice0``
-     - -2
-     - +21
+     - -1
+     - +14
    * - ``u_slice1``
-     - -20
-     - +22
+     - -31
+     - +9
    * - ``u_slice2``
-     - -16
-     - +28
+     - -32
+     - +21
    * - ``u_slice3``
-     - -30
-     - +27
+     - -31
+     - +41
+   * - Order queue's gates, three groups
+     - -13 to +2
+     - +2 to +9
 
-The registers' mean is 919 ps at SS and 561 ps at FF.
+The misses are those of run flow-16, where the registers' mean is 993 ps at SS and 620 ps at FF.
 The misses of opposite sign come from the chain's buffers, which are faster at FF than the repeated wire to the far hangs.
 The 5% derates on these long paths cost the collector's inputs up to 30 ps of hold at FF, so their port buffers are HB4xp67 delay cells, which leaves 12 ps of setup at SS.
 The constraints are read only once the tree is complete, because OpenSTA cannot replace an input delay that has a reference pin, and a reading before the hangs had kept a register 74 ps later at FF than the one that sign-off chooses.
@@ -482,6 +487,7 @@ After a clean pass, a collector delay cell with less than 10 ps of setup, or abo
 The router misread a block that had been extracted, or edited, in the same session (591,091 violations a third of the way into its first round), which is why each step has its own session.
 The ECO stage routes every net again, so its repairs are judged on wires that it has not yet drawn: on the slice of run flow-11, 34 pins missed the slew limit after its last pass, and a few drivers, such as a register at 263 ps of slew into 26 fF, sat on setup paths that its estimates had passed.
 ``flow/scripts/resize.tcl`` therefore repairs slew, setup and hold once more on the last pass's extraction, legalizes the changes as the ECO stage does, destroys the wires of the nets that reach a changed or moved cell only, and closes the incremental global route; ``eco_route.tcl`` then routes those nets in up to three passes.
+It also gives the HB1xp67 to input endpoints below 15 ps of hold whose path passes only a collector input's own delay cell, where 100 ps of setup remain: by this stage few are left (10 in the front end of run flow-16), and in run signoff-18 one of them missed hold by 1.9 ps at FF where the flow had read +4.7 ps.
 In the slice it repairs hold only: there its full repair changed 1,775 cells, and two routing passes over the 7,453 nets that the changes and the legalizer freed left 6,000 violations and -0.221 ns, against the ECO stage's -0.139 ns (run flow-12).
 ``flow/scripts/final.tcl`` swaps the LVT logic cells of the worst paths below 5 ps of slack to their SLVT twins, one a round, each kept only where the paths through it keep 15 ps of hold (437 in the slice of run flow-11), fills the empty sites with decaps and fillers, connects every supply, writes the database, DEF and netlist, and extracts parasitics with the kit's rules.
 The GDS is streamed by KLayout from the DEF with the cells' layouts merged (and, at the top, the partitions'), and each partition's abstract and three Liberty views (slow, typical, fast) are written in one session per corner from the SDC without driving cells.

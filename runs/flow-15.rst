@@ -148,9 +148,9 @@ The strip registers of the config pipe and the completion relays came out latest
 Hold before repair missed by up to 0.235 ns, on scan links from ``u_completion`` into those relays (``u_completion.order[3].slot[4]`` at 863 ps to ``completion[3].u_relay.stage[3].data_q[1]/SI``).
 Hold repair put up to eleven HB4xp67 cells on such a relay's output, which also drives the completion logic, so the worst setup path after the tree runs through them (``completion[3].u_relay.stage[3].data_q[25]`` to ``u_completion.entry[12].replay[25]``, -0.178 ns).
 The extra cells are what overflowed the global route after the tree.
-What made the hangs swing from round to round in this run and not in flow-14 was not traced; the inputs that changed are the front end's views (its clock pin at 739 ps at SS after the tree) and the outline, 1.728 um wider.
+What made the hangs swing was traced in run flow-16: the placer had put the order queue's 32 clock gates in the strip, 200 to 380 um from the clock pin, and the tree builder reached them with an H-tree over that span, whose long branches the hangs then tapped.
 
-The top's resize stage was in its second routing pass when this record was committed, so the top has no final database, GDS, own checks or sign-off in this run yet; ``make -f flow/flow.mk UNCONSTRAINED_ENDPOINTS_tarland_lsu=report tarland_lsu-gds`` finishes it from the committed files.
+The top's resize stage was in its second routing pass when this record was committed, and it was never finished: run flow-16 rebuilt the top from its tree stage with the cause above mended (runs/flow-16.rst).
 
 Scripts and stage keys
 ----------------------

@@ -187,3 +187,9 @@ run,id,level,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cell c
 186,flow-15,tarland_lsu,placement (register copy withdrawn in a core reset),-0.027,-0.789,-0.041,0,,16712,2857.8
 187,flow-15,tarland_lsu,ECO stage (third routing pass; resize stage not finished),-0.090,-1.855,-0.066,0,1,,
 188,flow-15,tarland_lsu,resize stage (first routing pass; later passes not finished),-0.023,-0.327,0.004,,1,,
+189,flow-16,lsu_frontend,resize stage and final (input delay cells behind the collector's delay cells),0.013,0.000,0.003,,0,39904,
+190,flow-16,lsu_slice,resize stage and final (same files as flow-15),-0.094,-14.604,-0.005,,0,41844,
+191,flow-16,tarland_lsu,tree with the far clock gates hung (first form without their buffers; stopped in the ECO stage),-0.050,-0.659,0.002,0,,,
+192,flow-16,tarland_lsu,global route after the tree,-0.195,-5.457,-0.034,0,,,
+193,flow-16,tarland_lsu,ECO stage (first routing pass),-0.141,-3.948,-0.031,0,0,,
+194,flow-16,tarland_lsu,resize stage and final,-0.047,-0.062,0.004,,0,18587,
