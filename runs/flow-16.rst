@@ -2,12 +2,12 @@ flow-16: the top's far clock gates hung on their own, and input hold behind the 
 =======================================================================================================
 
 Run flow-16 took the partitions of run flow-15 from their resize stage and the top from its tree stage, at the flow's thread counts (slice 8, front end and top 4), with the RTL of ``5ff2d33``.
-The partitions ran with the scripts of ``b659f0d`` and the top with those of ``b5b2b1c``.
+The partitions ran with the scripts of ``b659f0d`` and the top with those of ``1c4e372``.
 
 What changed
 ------------
 
-- **Far clock gates at the top** (``630206d``, ``b5b2b1c``). In run flow-15 the placer put the 32 clock gates of ``u_completion``'s order queue, with their 11 registers each, in the strip 200 to 380 um from the clock pin. The gates stayed on the clock net, so the tree builder reached them with an H-tree over that span: the west region's registers came about 630 ps after the pin before the root's delay chain (13 buffers, where flow-14 needed 25), the hangs that tapped the tree's long branches loaded the way to those gates, and the ten rounds of hangs swung between +294 and -59 ps and ended 89 ps off. The tree stage now takes every clock gate outside the west region off the clock net before the tree is built, gives each a BUFx12 in front of its registers, and hangs the gates in groups like the strip's register clusters, ahead of the registers' mean by the gates' own delay, measured and corrected once.
+- **Far clock gates at the top** (``630206d``, ``1c4e372``). In run flow-15 the placer put the 32 clock gates of ``u_completion``'s order queue, with their 11 registers each, in the strip 200 to 380 um from the clock pin. The gates stayed on the clock net, so the tree builder reached them with an H-tree over that span: the west region's registers came about 630 ps after the pin before the root's delay chain (13 buffers, where flow-14 needed 25), the hangs that tapped the tree's long branches loaded the way to those gates, and the ten rounds of hangs swung between +294 and -59 ps and ended 89 ps off. The tree stage now takes every clock gate outside the west region off the clock net before the tree is built, gives each a BUFx12 in front of its registers, and hangs the gates in groups like the strip's register clusters, ahead of the registers' mean by the gates' own delay, measured and corrected once.
 - **Input hold behind a collector port's delay cell** (``b659f0d``, every level's resize stage). ``input_hold_cells`` leaves a path with a delay cell on it to hold repair, and so also the collector inputs whose own buffer the tree stage makes an HB4xp67; hold repair stops at its 5 ps margin, and sign-off read such a path 6.6 ps worse than the flow (run signoff-18). The resize stage now gives those endpoints the same 15 ps delay cell where 100 ps of setup remain.
 
 A trial of the first form

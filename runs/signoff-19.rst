@@ -1,7 +1,7 @@
 signoff-19: the front end of run flow-16, signed off
 ====================================================
 
-Sign-off 1.6d ran on the front end's final database and GDS of run flow-16, with the working tree of commit ``b5b2b1c`` (the scripts of ``b659f0d`` for the front end; this record, the pending rows and the recorded figures not yet committed).
+Sign-off 1.6d ran on the front end's final database and GDS of run flow-16, with the working tree of commit ``1c4e372`` (the scripts of ``b659f0d`` for the front end; this record, the pending rows and the recorded figures not yet committed).
 A first run without ``--record`` passed every check but two: ``slack``, because nothing failed any longer under the pending row of the hold miss of run signoff-18, and ``record``, whose row still held the figures of run signoff-11.
 Both rows were removed, and the run was repeated with ``--record``:
 

@@ -1,7 +1,7 @@
 signoff-20: the top of run flow-16, with --only
 ===============================================
 
-Sign-off 1.6d ran on the top of run flow-16 with the working tree of commit ``923e0e9`` (the top's scripts of ``b5b2b1c``; the run records and pending rows of this run not yet committed), timed on the partitions' final views of the same run:
+Sign-off 1.6d ran on the top of run flow-16 with the working tree of commit ``923e0e9`` (the top's scripts of ``1c4e372``; the run records and pending rows of this run not yet committed), timed on the partitions' final views of the same run:
 
 .. code-block:: sh
 

@@ -12,7 +12,7 @@ The unit is built in ASAP7 for 900 MHz, as a top level (`tarland_lsu`) with one 
 ## Status
 
 The design is **not signed off**. The front end passes sign-off (run signoff-19); the slice and the top do not.
-The partitions were taken from their resize stage and the top from its tree stage in run flow-16 (runs/flow-16.rst), with the RTL of commit `5ff2d33`, the partitions' scripts of commit `b659f0d` and the top's of commit `b5b2b1c`, which differ from this commit's only in documents and run records; `make` finds nothing to do at this commit.
+The partitions were taken from their resize stage and the top from its tree stage in run flow-16 (runs/flow-16.rst), with the RTL of commit `5ff2d33`, the partitions' scripts of commit `b659f0d` and the top's of commit `1c4e372`, which differ from this commit's only in documents and run records; `make` finds nothing to do at this commit.
 The slice's final netlist, DEF and views are the same files as in run flow-15, which repeated run flow-14 at every stage to the figure, so its sign-off figures are still those of run signoff-15.
 
 - **Front end**: the coalescer starts at the lowest global lane, so a generic stream whose lowest active lane is shared runs at one instruction per cycle. **Signed off** in run signoff-19: setup +0.0069 ns on its outputs and +0.0245 ns inside, hold +0.0017 ns at FF, port-register skew 23.7 ps, clock slew 43.0 ps, IR 0.32% (an estimate), and every other check, its figures recorded. The input paths whose only delay cell was the collector port's own buffer now get a delay cell at their endpoint in the resize stage, which mends the hold miss of run signoff-18.
