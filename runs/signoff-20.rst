@@ -21,6 +21,7 @@ drc, lvs, mutants, gatesim, equiv, coverage, rtl and record were not run; the to
     SIGNOFF FAIL tarland_lsu-base (not signed off): 18 passed; failed: levels; open: slack, electrical; not applicable: antenna, faults; not run: lock, coverage, mutants, gatesim, equiv, rtl, frozen, drc, lvs, rebuilt, record
 
 ``levels`` fails only on the slice, which no sign-off run has passed; the front end's item passes on run signoff-19.
+No pending row named that miss, so ``levels`` read as failed; a row for it was added after the run, and ``signoff run signoff/tarland_lsu.toml -j 6 --only levels,slack,electrical,ir --out build/signoff/tarland_lsu-flow16-pending`` then read ``levels``, ``slack`` and ``electrical`` as open and ``ir`` as passed, with no row left under which nothing fails.
 Setup misses at 4 of 9,101 endpoints, by 0.079 ns in all::
 
     -0.0466  u_frontend/bce_valid -> u_slice3/bc_in_valid
