@@ -9,7 +9,7 @@ What each port does from cycle to cycle is specified in *Tarland-LSU interface*.
 
 The block is not signed off yet.
 Each figure on this page names the run or document that it comes from, and a figure that no run has measured is marked as not run.
-The outline, pin places and clock figures below were read from runs flow-4 and revb-grid-2. The base has since been rebuilt at 914.274 x 108.840 um (run flow-15), with the partitions' widths of that run, and the figures of this page have not yet been read again from its final databases (see `Open items`_).
+The outline, pin places and clock figures below were read from runs flow-4 and revb-grid-2. The base has since been rebuilt at 914.274 x 108.840 um (run flow-15), with the partitions' widths of that run, and those outline, pin and clock figures have not yet been read again from its final databases (see `Open items`_).
 
 Outline
 -------
@@ -377,19 +377,19 @@ Sign-off computes the drop from the power of the sustained workload at its typic
      - Static IR drop
      - Run
    * - ``lsu_slice``, each of four
-     - 33.7, of which 12 is the assumed SRAM power (estimate)
+     - 34.7, of which 12 is the assumed SRAM power (estimate)
      - 0.41% on ``VDD`` and 0.40% on ``VSS``, against 2% (estimate)
-     - signoff-10, on the layout of run flow-11
+     - signoff-15, on the slice of run flow-14, which the current build repeats
    * - ``lsu_frontend``
-     - 14.9
-     - 0.29% on ``VDD`` and 0.31% on ``VSS``, against 2% (estimate)
-     - signoff-10, on the layout of run flow-11
+     - 15.8
+     - 0.32% on ``VDD`` and 0.32% on ``VSS``, against 2% (estimate)
+     - signoff-19, on the layout of run flow-16
    * - ``tarland_lsu``, own logic
-     - 12.1 for the top with the partitions counted by their Liberty views only, in a partial sign-off (estimate)
-     - 11.16% on ``VSS`` and 1.30% on ``VDD``, against 1% (estimate, open)
-     - signoff-10, on the layout of run flow-11
+     - 8.7, the sign-off run's 24.5 less the front end's 15.8; the slices count nothing there, since their Liberty views carry no power (estimate)
+     - 0.36% on ``VDD`` and 0.43% on ``VSS``, against 1% (estimate)
+     - signoff-20, on the layout of run flow-16, a sign-off with ``--only``
 
-The partitions alone come to about 150 mW per block (4 x 33.7 + 14.9), or 19.8 W for 132 blocks, before the top's own logic (estimate).
+The partitions come to about 155 mW per block (4 x 34.7 + 15.8), and with the top's own 8.7 mW to about 163 mW, or 21.6 W for 132 blocks (estimate).
 
 Scan test
 ---------
@@ -407,7 +407,7 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
    * - 0, 1
      - ``u_slice0``
      - ``clk``
-     - 2,572 and 2,573 (run flow-1, placed slice)
+     - 2,825 and 2,826 (run flow-16)
    * - 2, 3
      - ``u_slice1``
      - ``clk``
@@ -423,23 +423,23 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
    * - 8, 9
      - ``u_frontend``
      - ``clk``
-     - 2,599 and 2,600 (run signoff-3, routed front end of run flow-4)
+     - 2,599 and 2,599 (run flow-16)
    * - 10
      - the top's ``clk`` registers
      - ``clk``
-     - not recorded
+     - 2,673 (run flow-16)
    * - 11
      - the top's ``hclk`` registers
      - ``hclk``
-     - not recorded
+     - 114 (run flow-16)
 
 The four slices are one implementation and have chains of the same lengths.
-The slice's lengths have not been recorded since run flow-1.
+The lengths are those of the final netlists, as the scan shift simulation of run flow-16 read them.
 A build lists the chains of each level in ``build/LEVEL/REVISION/reports/scan_chains.rpt``, and ``scripts/scan_shift.sh`` prints their lengths as it starts.
 
 Every flop is an SDFH scan flop, which inverts the data that it shifts.
 A chain of N flops therefore returns its input after N shift clocks, inverted when N is odd.
-A chain of 2,573 flops gives back the complement of what you shifted in, and one of 2,572 gives it back unchanged.
+A chain of 2,825 flops gives back the complement of what you shifted in, and one of 2,826 gives it back unchanged.
 
 To shift the chains:
 
@@ -449,8 +449,7 @@ To shift the chains:
 - Drive the tester inputs and sample ``scan_out`` within the shift-mode budgets above.
 
 The project's scan shift simulation drives the chains this way, with ``rst_n`` and ``hresetn`` held high, and compares each ``scan_out`` bit (*Verification*, section Scan shift simulation).
-The top's twelve chains passed it on the final netlists of run flow-2 (run signoff-1) and have not been simulated on the current flow.
-The front end's chains passed on its routed netlist (run signoff-3).
+All twelve chains pass it on the final netlists of run flow-16, with no wrong bit.
 
 Revisions
 ---------
@@ -479,10 +478,10 @@ Both revisions are built from the same RTL and synthesized netlists, and one sli
      - 2.424 um, 8 rows
      - 4.5 um, 15 rows
    * - Starting utilization, slice and front end
-     - 41.0% and 47.8% (runs flow-14 and flow-11)
+     - 41.0% and 48.0% (run flow-15)
      - 52.5% and 55.5% (run revb-flow-1)
    * - Built as far as
-     - every level routed, with views (run flow-14; the front end of run flow-12)
+     - every level routed, with views (run flow-16; the slice's files those of run flow-15)
      - front end through its ECO stage with 990 routing violations, slice placed with a 1,882 overflow estimate, top through the power grid on stand-in views (runs revb-flow-1 and revb-grid-2)
    * - Timing, power, IR and routing
      - as given on this page and in `Open items`_
@@ -503,15 +502,15 @@ Open items
 
    * - Open item
      - What it means for you
-   * - The outline, pin tables, insertion delay and scan figures of this page come from runs flow-4 and revb-grid-2. The base is now 914.274 x 108.840 um (8.40:1) with a 179.496 um slice and a 108.216 um front end (run flow-15), and its pins have not been tabulated again from that top's final database.
+   * - The outline, pin tables and insertion delay of this page come from runs flow-4 and revb-grid-2. The base is now 914.274 x 108.840 um (8.40:1) with a 179.496 um slice and a 108.216 um front end (run flow-15), and its pins have not been tabulated again from that top's final database.
      - The outline and pin places on this page can still change; ``make`` writes the pin table of the current build into ``build/handoff/base``.
-   * - The top misses setup by 0.085 ns at SS on one path from the front end through slice 2's broadcast feedthrough into slice 3, and hold by 0.0042 ns at FF from the ``col_valid`` port into the front end; 3 pins of its east region are over the slew limit (0.330 ns at most) (run signoff-16, a sign-off with ``--only``).
-     - The hold miss lies at one of your ``col_`` inputs, inside the block; the other misses lie inside the block. Your port budgets are unchanged.
+   * - The top misses setup by 0.047 ns at SS at 4 endpoints: from the front end through slice 2's broadcast feedthrough into slice 3 (-0.047 ns), from the ``col_valid`` port into the front end (-0.029 ns), and on the order queue's read path (-0.003 ns). Hold passes (+0.0039 ns at FF), and 2 pins of the east region's line-request registers are over the slew limit (0.328 ns at most) (run signoff-20, a sign-off with ``--only``).
+     - The ``col_valid`` miss lies at one of your ``col_`` inputs, in the time left inside the block, so the block, not your collector, must gain it; the other misses lie wholly inside the block. Your port budgets are unchanged.
    * - The top's full sign-off has not run since run signoff-1. Its drc last passed on the GDS of run flow-12 (run signoff-12) and its lvs on that of run flow-11 (run signoff-10); its bench, coverage and mutant checks run in CI on the RTL, and its gate-level simulation and equivalence have not run on a later netlist.
      - The current GDS has no drc or lvs result of its own yet.
    * - The slice misses setup by 0.094 ns at SS (its serializer's loop and its decode stage's compare into the hazard registers), its feedthrough outputs by 0.061 ns, hold by 0.016 ns at FF on 10 FIFO words, and has 31 pins over the slew limit (run signoff-15).
      - The slice is four of the five partitions; its timing and so its views are not final.
-   * - The block's static IR drop is 0.59% at the top and 0.41% in the slice (runs signoff-16 and signoff-15), estimates on the SRAM model.
+   * - The block's static IR drop is 0.43% at the top and 0.41% in the slice (runs signoff-20 and signoff-15), estimates on the SRAM model.
      - The block is within its 3%; the SRAM power behind these figures is assumed (see `Figures that rest on the SRAM model`_).
    * - Revision B's front end does not route clean (990 violations after its ECO stage), its slice overflows at placement (1,882 in the estimate), and its top has not been built on them (run revb-flow-1).
      - Revision B has no timing, power, IR or routing figure. Only its outline and pins are measured.
